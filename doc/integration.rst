@@ -1,0 +1,223 @@
+Integration notes
+=================
+
+The join engine is delivered as one hard block of 3312 x 2208 um in IHP
+SG13G2, with its signals on Metal1 to Metal5 and its supply grid on Metal5
+and TopMetal1. TopMetal2 is the chip's: the block draws nothing on it, and
+the chip may route and strap across the whole block there. The block ships in
+two revisions, base and ECO, which differ only in the coefficient-out pins and
+in the two coefficient budgets. Each revision has its own views and its own
+sign-off. The ports and registers are specified in Join engine interface, and
+the design in Join engine specification.
+
+Pins
+----
+
+Every port is registered at the boundary. Pins on the west and east edges
+are on the horizontal layers (Metal3, Metal5), and pins on the south and
+north edges on the vertical layers (Metal2, Metal4). The LEF view gives every
+position. Coordinates below are from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Pins
+     - Side and position
+   * - Clocks, resets and test
+     - ``clk``, ``rst_n``, ``s_axi_aresetn``, ``scan_en``, ``test_mode``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 21
+     - West; ``clk`` at the middle of the edge (y = 1103.97 um), the others
+       spread along the edge
+   * - Error ingest
+     - ``err_*``
+     - 64
+     - West, y from 253 to 1320 um
+   * - AXI4-Lite
+     - ``s_axi_*``, ``s_axi_phase`` included
+     - 108
+     - West, y from 9 to 1057 um
+   * - Coefficient-in
+     - ``coef_in_data[255:0]``, ``coef_in_ready``, ``coef_in_valid``
+     - 258
+     - South, under the spine, x from 1809.84 to 2056.56 um at a pitch of
+       0.96 um
+   * - Coefficient-out, base
+     - ``coef_out_data[255:0]``, ``coef_out_ready``, ``coef_out_valid``
+     - 258
+     - East, y from 1958.25 to 2174.13 um at a pitch of 0.84 um, inside the
+       northernmost 250 um
+   * - Coefficient-out, ECO
+     - The same
+     - 258
+     - North, west half (x below 1656 um), in the same order
+
+Each coefficient bus runs in one order: ``data[0]`` to ``data[255]``, then
+``ready`` and ``valid``. Coefficient-in runs from west to east, and the base
+coefficient-out from south to north. The LEF view gives every position; the
+figures above are read from the routed layout of the base revision.
+
+Port timing
+-----------
+
+The chip's logic must meet the outside part of every budget, counted from the
+mean arrival of ``clk`` at the block's registers, which the Liberty view
+carries. Each input is assumed to be driven by sg13g2_buf_4 or stronger, and
+each output to see at most 20 fF. Every minimum delay is 0, so an input must
+not change before the ``clk`` edge at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside budget, base (ns)
+     - Outside budget, ECO (ns)
+   * - ``err_*``
+     - ``clk``
+     - 2.2
+     - 2.2
+   * - ``coef_in_*``
+     - ``clk``
+     - 2.5
+     - 3.1
+   * - ``coef_out_*``
+     - ``clk``
+     - 2.5
+     - 3.3
+   * - ``s_axi_*`` except ``s_axi_phase``
+     - Chip's AXI clock (12.58 ns)
+     - 5.0
+     - 5.0
+   * - ``s_axi_phase``
+     - ``clk``
+     - 5.0
+     - 5.0
+   * - ``scan_in*``, ``scan_out*``
+     - ``clk``
+     - 25% of the period
+     - 25% of the period
+
+In scan shift every port gets 25% of the 40 ns period outside the block.
+
+AXI clock and phase
+-------------------
+
+The block does not divide the core clock. It makes its AXI clock by gating
+``clk`` with the chip's phase, so its AXI edges coincide with the chip's.
+
+- Drive ``s_axi_phase`` from the chip's AXI clock divider, from a flop on
+  ``clk``. It must be high during the ``clk`` cycle that begins with a rising
+  edge of the chip's AXI clock and low during the other.
+- Its budget is 5.0 ns after the ``clk`` edge, with a minimum of 0 as for
+  every other input. The block registers it at its pin.
+- Keep the divider running whenever ``clk`` runs, and never reset it with
+  ``rst_n`` or ``s_axi_aresetn``. The register file's reset needs AXI edges
+  to take effect, and a core reset must leave the AXI clock running.
+- The first AXI edge seen by the block comes two ``clk`` edges after the
+  first cycle in which ``s_axi_phase`` is high. Start no AXI transfer before
+  it.
+- The Liberty view times the AXI ports against ``clk``, since the AXI clock
+  is made inside the block. Time the paths between the chip's AXI master and
+  these ports as two-cycle paths of ``clk`` (multicycle 2 for setup and 1 for
+  hold), because the block samples and drives them only on the chip's AXI
+  edges.
+
+Resets
+------
+
+Both resets are active low and may be asserted and released asynchronously.
+Each is synchronized inside the block on its own domain's clock, for
+assertion as well as release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Hold asserted for
+     - What the chip sees
+   * - ``rst_n``
+     - Core, on ``clk``
+     - At least 4 ``clk`` edges, with ``clk`` running
+     - The load, acquisition and any join are lost. The register file goes
+       on answering, and a write to CONTROL gets SLVERR until the core is
+       out of reset.
+   * - ``s_axi_aresetn``
+     - Register file, on the AXI clock
+     - At least 4 AXI edges, with ``clk`` and ``s_axi_phase`` running
+     - Registers return to their reset values and an outstanding response
+       is lost, so reset the AXI master with it. A join in progress goes on.
+
+The edge counts and the full effect of each reset are in Join engine
+interface, section Resets. While a domain is in reset, no port behind it
+accepts or offers a transfer. With ``test_mode`` at 1 both synchronizers are
+bypassed and the resets act at once, so the tester must change them only
+while the clock is stopped.
+
+Test
+----
+
+Hold ``scan_en`` and ``test_mode`` at 0 in functional operation. For scan
+shift, set both to 1 and clock ``clk`` at up to 25 MHz. The eight chains run
+from ``scan_in[n]`` to ``scan_out[n]``. With ``test_mode`` at 1 every clock
+gate is open and the register file runs on ``clk``.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, VDD and VSS, which run
+north to south over the core between the macro rows and are broken over
+them, where the macros' own Metal5 straps carry the supply. The chip must
+strap TopMetal2 east to west across the block, in VDD and VSS pairs at a
+pitch of 200 um, with the pair centres at y = 104 + 200k um (k = 0 to 10),
+symmetric about the die's centre line, VDD 5 um below and VSS 5 um above
+each centre. Each strap must have a via array at every crossing with a
+TopMetal1 pin of its net. The drop check feeds each net at exactly these
+crossings (482 for VDD and 489 for VSS in the base revision).
+
+The block's static drop limit is 3% per rail, and its drop check feeds each
+net only at those crossings. The drop in the chip's grid above them is the
+chip's share. A wider pitch, or a shift of the straps, needs a new drop
+check before the block can be used.
+
+ECO
+---
+
+The top level is moving the precoder above the block, so the ECO revision
+moves coefficient-out to the west half of the north edge (see section Pins)
+and tightens the coefficient budgets to 3.1 ns for coefficient-in and 3.3 ns
+for coefficient-out. Everything else stays as in the base revision: the
+outline, the macros, the power grid and its pins, the clock tree and every
+other pin. You can therefore plan the chip around either revision until the
+bump map is approved, and take the matching views.
+
+Hand-off views
+--------------
+
+The repository's Makefile builds every view of each revision from the routed
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - The full layout, with the cell and SRAM layouts merged in, and nothing
+       on TopMetal2
+   * - LEF
+     - Abstract with the outline, the pins, the TopMetal1 supply pins and the
+       obstructions on Metal1 to Metal5
+   * - Liberty
+     - Timing model of the block for the slow corner (1.08 V, 125 C) and the
+       fast corner (1.32 V, -40 C), one file each
+   * - Netlist
+     - The routed Verilog netlist, with the 24 macros as instances
+   * - SPEF
+     - Parasitics at maximum RC (slow) and minimum RC (fast)
+   * - SDC
+     - Constraints of the functional and shift modes, with the budgets of the
+       revision

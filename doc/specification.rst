@@ -1,0 +1,962 @@
+Join engine specification
+=========================
+
+The join engine acquires the crosstalk of joining lines for the 8-port G.fast
+vectoring processor. When up to two lines join, it correlates the error
+samples of all eight lines with the joiners' pilot sequences over 16 sync
+symbols, takes the scaled correlations as the joiners' new column and row of
+the normalized channel, and applies them to the 8x8 precoder inverse of each
+of the 128 tone groups with Sherman-Morrison rank-one updates. The current
+inverse comes in from the tracking engine on one 256-bit stream, and the
+updated inverse goes out to the precoder on another. Software controls the
+engine over AXI4-Lite.
+
+The block is built flat in IHP SG13G2 at 158.976 MHz, with two update lanes
+(LANES = 2, see section First synthesis) and 24 single-port SRAM macros. Its ports, registers, commands, order rules and arithmetic are
+given in Join engine interface, which has the last word wherever this page
+differs from it. This page describes how the block is built, and derives its
+floorplan, budgets and schedule. What chip integration needs is in
+Integration notes.
+
+Operation
+---------
+
+A join runs in four phases, which the sequencer steps through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Begins with
+     - What happens
+     - Port in use
+   * - Load
+     - LOAD
+     - ``coef_in_ready`` rises and 1,024 column beats (128 groups of 8
+       columns, group-major) are written, each to the lane that owns its
+       group.
+     - Coefficient-in
+   * - Acquire
+     - ACQUIRE
+     - SLOT0, SLOT1, ACTIVE, SCALE and PILOT are latched into the core and
+       locked, the correlation memories are cleared, and error beats are
+       accumulated until every active line has delivered its 1,024 beats.
+     - Error ingest
+   * - Update
+     - START, once LOADED and ACQUIRED are set
+     - Each lane applies up to four rank-one updates to each of its groups.
+     - None
+   * - Unload
+     - End of the update
+     - The updated inverse streams out in the load order, and DONE is set
+       after the last beat.
+     - Coefficient-out
+
+Load and acquire may overlap, since they use different memories. After DONE
+the inverse memories hold the updated inverse and LOADED stays set, so you
+can start a second join with ACQUIRE alone.
+
+The update rests on the measurement model of Join engine interface, section
+Measurement model. The sync symbols that carry the pilots during a join must
+not be precoded. The scaled correlations are then the least-squares estimates
+of the new column and row. If they were precoded, the row would be measured
+through the loaded inverse and applied twice.
+
+For every group the updates run in this order: column of slot 0, row of
+slot 0, column of slot 1, row of slot 1. A slot that is not enabled is
+skipped. The row vector w is zero at every line outside the latched ACTIVE
+mask as well as at the line of every enabled slot. The enabled slots'
+entries are already set by the column updates. An idle line that shares an
+active line's pilot would otherwise have false crosstalk written into its
+row, which would corrupt its own later join.
+
+Commands that cannot be taken change nothing and set COMMAND_ERROR or
+START_ERROR, and the AXI write channel never stalls. Join engine interface,
+section Commands, gives every outcome. Three of them shape the design:
+
+- LOAD clears the coefficient-in beat counter, and ``coef_in_ready`` stays
+  low until LOAD is given. After a core reset in the middle of a load, the
+  rest of the stream has no start marker, so it would otherwise be stored at
+  the wrong addresses with no error.
+- ABORT ends a load or an acquisition and unlocks the configuration, and a
+  completed load is kept. If an active line stops sending, acquisition would
+  otherwise never end. You then write ABORT and a new ACQUIRE with a changed
+  ACTIVE.
+- The latched configuration is locked from ACQUIRE until DONE or ABORT.
+  Writes to it are ignored and set CONFIG_LOCKED, so neither software nor a
+  reset of the register file alone changes a join in progress.
+
+Every beat that error ingest accepts is accumulated or discarded by the
+rules of Join engine interface, section Error stream. Every correlation entry
+therefore sums exactly 16 terms and fits 16 bits.
+
+Units
+-----
+
+Each unit is one SystemVerilog module in its own file. SRAMs, clock gates and
+reset synchronizers are reached only through their wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Function
+     - Placed in
+   * - ``join_engine``
+     - 1
+     - Top level: ``s_axi_phase`` register, AXI clock gate, reset
+       synchronizers, unit instances
+     - West strip
+   * - ``ingest``
+     - 1
+     - Error port skid buffer, tag and order checks, clamp of -2048, split of
+       the two samples of a beat to their lanes
+     - West strip
+   * - ``register_file``
+     - 1
+     - AXI4-Lite slave and registers, on ``axi_clk``
+     - West strip
+   * - ``sequencer``
+     - 1
+     - Phases, configuration latched at ACQUIRE, STATUS, DONE, flags and
+       counts
+     - West strip
+   * - ``correlator``
+     - LANES
+     - Read-modify-write of the lane's correlation macros, one 128-bit word
+       per access, their clear at ACQUIRE and the lane's vector fetch
+     - Band channel, column A
+   * - ``lane``
+     - LANES
+     - One ``lane_control`` and four ``lane_slice``
+     - Its band
+   * - ``lane_control``
+     - LANES
+     - Update schedule, vector fetch and est(), denominator, complex
+       reciprocal (``reciprocal``), scale factors z_k, broadcast and
+       reduction
+     - Spine, at its band
+   * - ``lane_slice``
+     - 4 per lane
+     - Its inverse macros, their capture and write registers, one pipelined
+       complex multiply-accumulate (``complex_multiplier``) for the two rows
+       it holds
+     - Band channel, column B (slices 0 and 2) or C (slices 1 and 3)
+   * - ``coefficient_in``
+     - 1
+     - Port skid buffer, beat counter, one register stage per band up the
+       spine
+     - Spine, from its south end
+   * - ``coefficient_out``
+     - 1
+     - Lane select chain up the spine, read scheduler with credits, output
+       FIFO of 11 columns, port register
+     - Spine, then north strip
+   * - ``sram_256x64``
+     - 24
+     - RM_IHPSG13_1P_256x64_c2_bm_bist with A_DLY tied high and the BIST
+       port tied inactive
+     - Columns A, B and C
+   * - ``clock_gate``
+     - 2 x LANES + 1
+     - sg13g2_slgcp_1, one for each lane, each correlator and the register
+       file
+     - Beside its unit
+   * - ``reset_synchronizer``
+     - 2
+     - Staged synchronizer of one reset
+     - West strip
+
+The sizing parameter is LANES, built as 4. The only other legal value is 2,
+because 3 divides neither the 128 groups nor the 16 inverse macros. Group g
+belongs to lane g mod LANES, at local index g / LANES, so the two groups of
+an error beat (2n and 2n+1) go to different lanes. Every lane has four slices
+at either size. At LANES = 2 a lane spans two bands, and the scalar paths
+between its ``lane_control`` and the slices of the far band get one more
+register stage each way.
+
+Memories
+--------
+
+All 24 macros are RM_IHPSG13_1P_256x64_c2_bm_bist: 256 words of 64 bits,
+784.48 x 118.78 um (0.0932 mm2), signal pins along one long edge on Metal2,
+and supply pins (VDD!, VDDARRAY!, VSS!) upright on Metal4. The same 24 are
+built at both sizes, and the lanes share them evenly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Per lane at LANES = 4 and 2
+     - Word
+     - Local address
+   * - Inverse
+     - 16
+     - 4 and 8, one or two per slice
+     - One 256-bit column, 64 bits in each slice
+     - local group x 8 + column
+   * - Correlation
+     - 8
+     - 2 and 4
+     - 128 bits, bits 63:0 in the first macro of a pair and 127:64 in the
+       second
+     - local group x 8 + word
+
+At LANES = 2 the local address has 9 bits, and its top bit selects which of
+the two macros of a slice, or of a correlator half, is used.
+
+Inverse macro s of a lane holds rows 2s and 2s+1 of every column of the
+lane's groups, so slice s takes bits 64s+63:64s of a column beat unchanged.
+Every entry carries the real part in bits 15:0 and the imaginary part in bits
+31:16.
+
+.. list-table:: Inverse word of slice s
+   :header-rows: 1
+
+   * - Bits
+     - Entry
+   * - 31:0
+     - P[2s][column]
+   * - 63:32
+     - P[2s+1][column]
+
+.. list-table:: Correlation words of one group (w = 0 to 3, j = slot, h = 0 or 1)
+   :header-rows: 1
+
+   * - Word
+     - Bits 31:0
+     - Bits 63:32
+     - Bits 95:64
+     - Bits 127:96
+   * - w
+     - C[2w][0]
+     - C[2w][1]
+     - C[2w+1][0]
+     - C[2w+1][1]
+   * - 4 + 2j + h
+     - R[j][4h]
+     - R[j][4h+1]
+     - R[j][4h+2]
+     - R[j][4h+3]
+
+Correlation entries use the same packing as coefficients. A sample of line i
+updates word i / 2 for both slots, and a sample of the line of slot j also
+updates words 4 + 2j and 5 + 2j. Both slots are accumulated whether or not
+they are enabled, because no update reads a disabled slot's entries.
+
+Lane schedule
+-------------
+
+A lane holds one group at a time. Each slice multiplier takes one complex
+product per cycle, and a column gives each slice two products (its two rows),
+so a column takes two cycles. Only scalars (u_k, z_k, y_k and one partial sum
+per slice) travel between ``lane_control`` and the slices, with one register
+stage each way at LANES = 4. Because the macros are single-port and hold the
+group between its read and write passes, the window from the last column read
+to the first write-back may take at most 24 cycles.
+
+.. list-table:: One rank-one update
+   :header-rows: 1
+
+   * - Step
+     - Cycles at LANES = 4
+     - Cycles at LANES = 2
+   * - Read pass, 8 columns at two cycles each
+     - 16
+     - 16
+   * - Window: pipeline drain, reduction, d, its squared magnitude,
+       reciprocal (table and one Newton step), conj(d) scaling, z_0, first
+       read-modify-write
+     - 22
+     - 24
+   * - Remaining 7 read-modify-writes at two cycles each, and the last write
+     - 13
+     - 13
+   * - Vector fetch from the correlator, overlapped with the previous update
+     - 0
+     - 0
+   * - Total as built (limit 80)
+     - 51
+     - 53
+
+The read and write passes alternate on the single port. A joining line needs
+a column and a row update in each of the 128 groups, 256 updates, which the
+lanes share.
+
+.. list-table:: Cycles per joining line
+   :header-rows: 1
+
+   * - LANES
+     - Updates per lane
+     - Cycles
+     - Limit (256 x 80 / LANES)
+     - Time at 158.976 MHz
+   * - 4
+     - 64 (2 for each of 32 groups)
+     - 64 x 51 = 3,264
+     - 5,120
+     - 21.3 us (limit 32.2 us)
+   * - 2
+     - 128 (2 for each of 64 groups)
+     - 128 x 53 = 6,784
+     - 10,240
+     - 44.3 us (limit 64.4 us)
+
+The workload run of the testbench prints FIGURE join_cycles, the update-phase
+cycles from START to the first ``coef_out_valid`` divided by the enabled
+slots, and FIGURE update_cycles, which is join_cycles x LANES / 256. The
+first figure also holds the start of the first fetch and the latency of the
+first unload beat, about 20 cycles for each START (an estimate), which is
+small against the margin of 3,456 cycles per joining line at two lanes.
+The sign-off goal on join_cycles is the four-lane figure of 5,120, which the
+two-lane build does not reach, so that goal stays open. The RTL asserts that
+every update takes at most 80 cycles and every window at most 24.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Mode func
+     - Mode shift
+   * - ``clk``
+     - Port ``clk``
+     - 6.290 ns (158.976 MHz)
+     - 40 ns (25 MHz)
+   * - ``axi_clk``
+     - Generated at the output of the AXI clock gate, ``-edges {1 2 5}`` of
+       ``clk``
+     - 12.580 ns (79.488 MHz)
+     - Not defined, because ``test_mode`` holds the gate open and the
+       register file runs on ``clk``
+
+Every clock has 0.19 ns of setup and 0.05 ns of hold uncertainty in both
+modes, and every cell and net delay a derate of 5% early and late. The
+constraints are described in Timing constraints.
+
+The chip divides its AXI clock from the core clock, so the block takes the
+phase instead of dividing again. ``s_axi_phase`` goes straight into a
+register that no reset touches, and that register enables the AXI clock gate.
+``axi_clk`` therefore rises on the chip's AXI edges, both domains share one
+clock tree, and every path between them is timed as synchronous, with 6.10 ns
+from an edge of one clock to the next edge of the other. A core reset alone
+leaves ``axi_clk`` running.
+
+Each reset goes only into the first flop of its own ``reset_synchronizer``.
+The synchronizer's flops have no reset, so the assertion of a reset is
+sampled on the domain's clock as well as its release. Each synchronizer has
+two outputs. The early output, taken after the second stage, forces the
+domain's handshake and crossing outputs inactive. The domain output follows
+one cycle of the other domain's clock later (two ``clk`` cycles for the core,
+one ``axi_clk`` cycle for the register file) and clears the rest of the
+domain. In the core the handshake ports are registered and fall one edge
+after the early output, and in the register file the early output clears
+them directly. Either way the handshakes at the ports drop one edge before
+the domain is cleared. An asynchronous assertion would change flops of one
+domain inside the setup window of the other, still running, domain, on a
+path that no timing check sees. With both edges on a clock, every path from a
+cleared flop is an ordinary timed path, and a running neighbour sees the
+handshakes drop before the registers behind them change. The edge counts at
+the ports and the effect of each reset alone are in Join engine interface,
+section Resets.
+``test_mode`` bypasses both synchronizers.
+
+The modes are func, with ``scan_en`` and ``test_mode`` at 0, and shift, with
+both at 1. In shift every clock gate is open and eight scan chains shift at
+25 MHz.
+
+Floorplan
+---------
+
+The first floorplan is sized from the requirements' 1.9 mm2 of cells and the
+2.236 mm2 of the 24 macros. At 66% utilization, counted as cells and macros
+over the core area, the core needs (1.9 + 2.236) / 0.66 = 6.27 mm2, a die of
+about 3116 x 2077 um at 3:2 with the 20 um core inset. The die is set to
+3108 x 2072 um (3:2), whose core of 3068 x 2032 um (6.234 mm2) is within 1%
+of that area and divides into four bands of 478 um and a north strip of
+120 um. At the estimate of section Cell and area estimate (1.965 mm2) the
+utilization is 67.4%.
+
+Heights follow from the macro rows. A macro with its 10 um halo is
+804.48 x 138.78 um. The north strip is sized to hold the north part of
+``coefficient_out`` (0.224 mm2) at 66% over the core width, 111 um, and is
+given 120 um. That leaves four bands of (2032 - 120) / 4 = 478 um. A band
+has a bottom macro row in orientation MX (pins up) and a top row in R0 (pins
+down), so both face a channel of 478 - 2 x 138.78 = 200.44 um between halos,
+or 220.44 um between macro edges. Neighbouring bands meet back to back, with
+20 um between their macro edges.
+
+Widths follow from the three macro columns. Column A holds the correlation
+macros, column B the inverse macros of slices 0 and 2, and column C those of
+slices 1 and 3. With the west strip at 100 um and the east strip at 60 um,
+the spine takes 3068 - 100 - 60 - 3 x 804.48 = 494.56 um between halos. At
+66% the spine needs 416 um in bands 1 to 3 (``lane_control`` and one stage
+of each coefficient bus) and 528 um in band 0 (with the coefficient-in skid
+buffer), so it is given all the width that the columns leave. The west strip
+holds little logic but carries the error samples and the sequencer's control
+to every band and the root of the clock tree. The east strip takes spill from
+column C and the base coefficient-out pins below the north strip.
+
+.. list-table:: Regions, in core coordinates from the south-west corner (add 20 um for the die)
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Free area (mm2)
+     - Contents
+     - Density (estimate)
+   * - West strip
+     - 0 to 100
+     - 0 to 1912
+     - 0.191
+     - ``ingest``, ``sequencer``, ``register_file``, top level
+     - 29%
+   * - Column A channel
+     - 100 to 904.48
+     - Channel of each band
+     - 0.161 per band
+     - ``correlator``
+     - 18%
+   * - Column B channel
+     - 904.48 to 1708.96
+     - Channel of each band
+     - 0.161 per band
+     - Slices 0 and 2
+     - 78%, 48% with column A
+   * - Spine
+     - 1708.96 to 2203.52
+     - 0 to 1912
+     - 0.236 per band
+     - ``lane_control``, coefficient stages
+     - 56%, 70% in band 0
+   * - Column C channel
+     - 2203.52 to 3008
+     - Channel of each band
+     - 0.161 per band
+     - Slices 1 and 3
+     - 67% with the east strip
+   * - East strip
+     - 3008 to 3068
+     - 0 to 1912
+     - 0.029 per band
+     - Spill from column C
+     - Included above
+   * - North strip
+     - 0 to 3068
+     - 1912 to 2032
+     - 0.368
+     - ``coefficient_out`` FIFO, scheduler and port register
+     - 61%
+   * - Whole core
+     -
+     -
+     - 3.555
+     -
+     - 55%
+
+.. list-table:: Macro rows of band b (b = 0 at the south)
+   :header-rows: 1
+
+   * - Row
+     - Orientation
+     - Macro y (um)
+     - Macro x in columns A, B, C (um)
+   * - Bottom
+     - MX
+     - 478b + 10 to 478b + 128.78
+     - 110, 914.48, 2213.52
+   * - Top
+     - R0
+     - 478b + 349.22 to 478b + 468
+     - 110, 914.48, 2213.52
+
+Macros are snapped to the placement and track grids when placed, so
+the placed coordinates differ from these by less than one row. Column B's
+channel carries more logic than 66% allows, and the slices there spread into
+column A's channel, which is nearly empty. No region is fenced for that
+reason. The first placement's density map decides the channel height and the
+spine width.
+
+Floorplan at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first placements (see the runs records) changed the floorplan in three
+ways. At two lanes each slice and each correlation half keeps both of its
+macros in one band, bank 0 in the bottom row and bank 1 in the top row, so
+that all its pins face one channel. The west strip grows to 140 um and the
+gap between columns A and B to 60 um between macro edges, because the
+correlators' traffic between the two bands of a lane climbs there. And the
+outline grows, because two lanes place 2.33 mm2 of cells, not the 1.9 mm2 of
+the estimate: at 66% the core needs (2.33 + 2.236) / 0.66 = 6.92 mm2 before
+the clock tree and hold repair add about 3%.
+
+.. list-table:: Outline and regions at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 3312 x 2208 um (3:2), 7.313 mm2
+   * - Core
+     - 3272 x 2168 um, 7.094 mm2, 20 um inside the die
+   * - North strip
+     - 120 um
+   * - Bands
+     - four of (2168 - 120) / 4 = 512 um, channels of 512 - 2 x 138.78 =
+       234.44 um between halos
+   * - West strip
+     - 140 um
+   * - Gap between columns A and B
+     - 60 um between macro edges
+   * - Spine
+     - 3272 - 140 - 60 - 40 - 3 x 804.48 = 618.56 um between halos
+   * - East strip
+     - 60 um
+
+The routed design fills 65% of this core with cells and macros (section
+Status gives the run). The 66% outline for that area would be 3294 x 2196 um;
+the outline is rounded up to keep room for the cells that the ECO adds.
+
+Data flows from west to east. Error beats enter at the west and reach the
+correlators in column A, the lanes compute in columns B and C, and the
+coefficient buses run north in the spine between the inverse macros.
+Coefficient-in enters from the south edge straight into the spine.
+Coefficient-out climbs the spine to the north strip and runs east along it to
+its pins at the top of the east edge. The ECO turns the same bus west along
+the same strip.
+
+Routing tracks
+~~~~~~~~~~~~~~
+
+Signals use Metal2 to Metal5, and the grid Metal5 and TopMetal1. TopMetal2 is
+the chip's. The technology LEF gives pitches of 0.48 um on Metal2 and Metal4
+(vertical) and 0.42 um on Metal3 and Metal5 (horizontal), while the
+platform's track file lays 0.42 um on Metal2 and Metal4 and 0.48 um on Metal3
+and Metal5. The counts below take 0.48 um on every layer, the coarser of the
+two in each direction, so they hold on either grid. Over a macro row Metal1
+to Metal4 are obstructed and Metal5 carries the macro straps, so no signal
+crosses a macro row north to south and no bus crosses one east to west.
+Vertical traffic uses only the west strip, the spine, the east strip and the
+20 um gaps between macros (41 tracks a layer).
+
+.. list-table:: Tracks against the nets that must cross (net counts are estimates)
+   :header-rows: 1
+
+   * - Crossing
+     - Layers
+     - Width (um)
+     - Tracks
+     - Nets
+     - Share
+   * - Spine, at any band boundary
+     - Metal2, Metal4
+     - 514.56
+     - 2 x 1,072 = 2,144
+     - Coefficient-in 258, coefficient-out 258, control, enables and scan
+       about 60
+     - 27%
+   * - Band channel, spine's west edge
+     - Metal3, Metal5
+     - 220.44
+     - 2 x 459 = 918, about 870 after the Metal5 straps
+     - Slice data 256, scalars about 170, vector fetch 139, sequencer
+       control about 30
+     - 68%
+   * - Band channel, spine's east edge
+     - Metal3, Metal5
+     - 220.44
+     - About 870
+     - Slice data 256, scalars about 170
+     - 49%
+   * - North strip
+     - Metal3, Metal5
+     - 120
+     - 2 x 250 = 500, about 480 after the Metal5 straps
+     - Coefficient-out 258, before the FIFO's own nets
+     - 54%
+   * - East strip
+     - Metal2, Metal4
+     - 70
+     - 2 x 145 = 290
+     - Base coefficient-out pins below the north strip, about 130
+     - 45%
+   * - West strip
+     - Metal2, Metal4
+     - 110
+     - 2 x 229 = 458
+     - Error samples and control of two lanes, about 140
+     - 31%
+
+A coefficient bus is 258 nets (256 data, valid and ready). Slice data is the
+load and unload data of the two slices on that side, 64 bits each way for
+each. With the coefficient-out bus in band 3's channel the spine's east edge
+would reach 79%, which is why the bus runs in the north strip. The spine's
+west edge is the fullest crossing. If the first global route overflows
+there, the vector fetch can be narrowed to 64 bits over two cycles without
+changing the schedule, because a fetch of at most four words has the whole
+previous update to complete.
+
+Timing budgets
+--------------
+
+Buffered wires are budgeted at 0.55 ns/mm at the slow corner. A chain of
+sg13g2_buf_8 every 500 um on the platform's mean signal wire (2.07 ohm/um and
+0.173 fF/um), raised by the 11% of the maximum-RC extraction, times at
+0.50 ns/mm in static timing at 1.08 V and 125 C, of which 0.19 ns per stage
+is the buffer and 0.06 ns the wire, with a slew of 0.15 ns. The budget adds
+the 5% late derate and 5% for detours. For comparison, sg13g2_buf_4 every
+500 um gives 0.72 ns/mm and sg13g2_buf_16 gives 0.46 ns/mm.
+
+The flops are sg13g2_sdfrbpq_1 after the scan swap. At the slow corner their
+clock-to-output is 0.354 ns (0.37 ns derated) and their setup 0.32 ns, which
+leaves 5.4 ns per core cycle for logic and wire.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The macro's read data is the longest path in the block, so every macro output
+goes straight into a register placed at its pins, with no logic between.
+
+.. list-table:: Slow corner, 1.08 V, 125 C
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - A_CLK to A_DOUT, clock slew 0.10 ns, load 8 fF
+     - 5.209
+   * - Late derate, 5%
+     - 0.260
+   * - Setup of the capture flop
+     - 0.316
+   * - Setup uncertainty
+     - 0.190
+   * - Sum
+     - 5.975
+   * - Period
+     - 6.290
+   * - Left for wire and clock skew
+     - 0.315
+
+A capture register within 20 um of its pin costs about 0.01 ns of wire, and
+the clock tree must deliver the macro's clock no later than its capture
+registers. The inputs of the macro have time to spare. Address and data have
+negative setup times (about -0.6 and -0.9 ns), and the enables need about
+0.40 ns. At the fast corner the address and data pins need about 0.40 ns of
+hold, against 0.19 ns from a flop through one buffer, so hold repair adds
+about one delay cell on each of the 75 inputs of every macro (about 1,800
+cells, within the repair share of the estimate).
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, so the
+clock's insertion delay drops out. A port register clocked later than the
+mean loses the difference. The clock tree keeps every port register within
+the sign-off bound for a design with macros (3% of the period or 500 ps of
+the mean), and every least margin below exceeds 0.5 ns. Each port register stands next to its pins, except
+that the coefficient-out registers stand in the north strip above the spine.
+The inside time is the period less the setup uncertainty and the outside
+budget. An output path is the flop's 0.37 ns and the wire to the pin. An
+input path is the wire and the 0.32 ns setup. ``coef_out_ready`` also steers
+257 output register enables and the FIFO pop, which adds about 0.7 ns.
+
+.. list-table:: Functional mode (margins at the mean clock arrival)
+   :header-rows: 1
+
+   * - Ports
+     - Side
+     - Outside (ns)
+     - Inside (ns)
+     - Farthest pin (mm)
+     - Wire (ns)
+     - Output (ns)
+     - Input (ns)
+     - Least margin (ns)
+   * - ``err_*``
+     - West
+     - 2.2
+     - 3.90
+     - 0.15
+     - 0.08
+     - 0.45
+     - 0.40
+     - 3.45
+   * - ``coef_in_*``, base
+     - South
+     - 2.5
+     - 3.60
+     - 0.30
+     - 0.17
+     - 0.54
+     - 0.49
+     - 3.06
+   * - ``coef_in_*``, ECO
+     - South
+     - 3.1
+     - 3.00
+     - 0.30
+     - 0.17
+     - 0.54
+     - 0.49
+     - 2.46
+   * - ``coef_out_*``, base
+     - East, top 250 um
+     - 2.5
+     - 3.60
+     - 1.57
+     - 0.86
+     - 1.23
+     - 1.81 (ready, 1.44 mm)
+     - 1.79
+   * - ``coef_out_*``, ECO
+     - North, west half
+     - 3.3
+     - 2.80
+     - 2.00
+     - 1.10
+     - 1.47
+     - 1.42 (ready, 0.73 mm)
+     - 1.33
+   * - ``s_axi_*``
+     - West
+     - 5.0
+     - 7.39 (12.58 ns clock)
+     - 0.15
+     - 0.08
+     - 0.45
+     - 0.40
+     - 6.94
+   * - ``s_axi_phase``
+     - West
+     - 5.0
+     - 1.10
+     - 0.05
+     - 0.03
+     -
+     - 0.35
+     - 0.75
+   * - ``scan_*``
+     - West
+     - 1.57 (25%)
+     - 4.53
+     - 0.30
+     - 0.17
+     - 0.54
+     - 0.49
+     - 3.99
+
+The ready input of each coefficient-out revision is placed at the end of its
+pin row nearest the port registers (see Integration notes, section Pins), so
+its distance is shorter than that of the farthest data pin. In shift mode
+every port has 25% of the 40 ns period outside and 29.81 ns inside, which
+covers any distance in the block many times over. The scan chains begin and
+end in the west strip, so the scan ports' distances are the same in both
+modes.
+
+Cell and area estimate
+----------------------
+
+The estimate below counts flops from the data paths and other cells from the
+datapath widths. A flop is the scan flop sg13g2_sdfrbpq_1 of 63.5 um2, and
+other cells average 9.0 um2, which includes the buffers of repair and the
+clock tree. The first synthesis will replace this estimate.
+
+.. list-table:: LANES = 4
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Flops each
+     - Other cells each
+     - Cells
+     - Area (mm2)
+     - Region
+   * - ``lane_slice``
+     - 16
+     - 500
+     - 3,500
+     - 64,000
+     - 1.012
+     - Columns B, C
+   * - ``lane_control``
+     - 4
+     - 770
+     - 5,230
+     - 24,000
+     - 0.384
+     - Spine
+   * - ``correlator``
+     - 4
+     - 320
+     - 880
+     - 4,800
+     - 0.113
+     - Column A
+   * - ``coefficient_in``
+     - 1
+     - 1,553
+     - 600
+     - 2,153
+     - 0.104
+     - Spine
+   * - ``coefficient_out``, select chain
+     - 1
+     - 1,028
+     - 800
+     - 1,828
+     - 0.073
+     - Spine
+   * - ``coefficient_out``, FIFO, scheduler, port register
+     - 1
+     - 3,124
+     - 2,860
+     - 5,984
+     - 0.224
+     - North strip
+   * - ``ingest``, ``sequencer``, ``register_file``, top level
+     - 1
+     - 620
+     - 1,740
+     - 2,360
+     - 0.055
+     - West strip
+   * - Total
+     -
+     - 18,685
+     -
+     - 105,125
+     - 1.965
+     -
+
+At LANES = 2 a slice gets a second capture register and a correlator two,
+and each lane one more scalar stage each way, while the coefficient stages
+and the FIFO stay as they are. The same count then gives about 60,800 cells
+(13,500 flops, 1.28 mm2), against the requirements' figure of near 57,000.
+The synthesis at LANES = 2 gives the real count.
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+The first synthesis of the full design, at the slow corner with every
+register kept, replaced the estimate. The update lane is about 2.3 times the
+estimate, mostly in its multipliers: each slice holds a full complex
+multiplier of four 16 x 16 products with its accumulators, and lane control
+holds the reciprocal and a 16 x 20 complex multiplier for z_k.
+
+.. list-table:: Cells at the first synthesis
+   :header-rows: 1
+
+   * - Unit
+     - LANES = 4
+     - LANES = 2
+   * - ``lane`` (all lanes)
+     - 224,720
+     - 116,016
+   * - ``coefficient_out``
+     - 16,316
+     - 14,813
+   * - ``correlator`` (all)
+     - 6,473
+     - 4,005
+   * - ``ingest``, ``coefficient_in``, ``register_file``, ``sequencer``,
+       top level
+     - 3,632
+     - 3,492
+   * - Whole design
+     - 252,045
+     - 137,905
+
+LANES is set to 2, the legal value whose count lies nearest the planned
+105,000 cells. At four lanes the design would also exceed what sign-off can
+run on the target machine at 130 nm (about 150,000 cells). The planned size
+is therefore about 138,000 cells, with 1.95 mm2 of cells before scan, the
+clock tree and repair, against the 57,000 cells first planned for two
+lanes. No function was added or removed to reach a count.
+
+Power grid and IR drop
+----------------------
+
+Metal1 rails follow the rows. Metal5 straps of 2 um at a 16 um pitch run
+east to west across every macro and its halo, crossing the macro supply pins
+on Metal4 (VDD! and VDDARRAY! to VDD, VSS! to VSS). TopMetal1 straps of 6 um,
+VDD and VSS alternating at a pitch of 75.6 um, run north to south and are the
+block's supply pins. They cover the strips, the spine and the channels, and
+stop at the macro rows, where the macro straps carry the supply; the Metal1
+rails reach TopMetal1 through via stacks, which take a few vertical tracks
+under each strap. The plan's Metal5 straps through the channels are left
+out, because the grid generator then leaves the neighbouring rails without
+vias. The block draws nothing on TopMetal2.
+
+The static drop limit is 3% per rail, on VDD and on VSS separately. The
+design has one level, so the 3% is this block's own, measured from the chip's
+feed points. The drop check feeds each net only at the planned crossings of
+the chip's TopMetal2 straps with the TopMetal1 pins, at the pitch and
+positions in Integration notes, section Power, and not along the whole length
+of the pins. A grid fed along its whole TopMetal1 reads under 1% and would
+hide the drop along TopMetal1 between the real feed points. The activity
+comes from the workload run of the testbench.
+
+Clock tree and scan
+-------------------
+
+One tree is built from the ``clk`` pin at the middle of the west edge. Each
+lane and each correlator has its own clock gate, enabled while it has work,
+and the AXI clock gate feeds the register file. The macros' clock pins are
+balanced to arrive no later than their capture registers, and the port
+registers near the mean arrival, as section Port budgets asks. The cell library's fanout limit
+of 8 binds the tree as well, so a leaf drives at most eight sinks. The tree's
+buffers and their placement are frozen for the ECO.
+
+Flops are swapped for scan flops after the floorplan and stitched by location
+after the first global placement into eight balanced chains, about 2,340
+flops each at the estimate. Every chain begins and ends in the west strip,
+next to its ``scan_in`` and ``scan_out`` pins, and no chain ends on a
+synchronizer's first stage. A full shift at 25 MHz takes about 94 us. The
+macros are not in the chains. Their BIST inputs are tied inactive, and their
+capture registers observe the read data. ``scan_en`` gets its own buffer
+tree, about five levels at a fanout of 8.
+
+ECO provisions
+--------------
+
+The top level is moving the precoder above this block. The ECO moves
+coefficient-out (data, valid and ready) to the west half of the north edge in
+unchanged bit order and tightens the budgets of coefficient-in to 3.1 ns and
+of coefficient-out to 3.3 ns. It works on the signed-off routed database.
+The clock tree's buffers and placement, the macros, the power grid and every
+other pin stay as they are. At most 5% of the standard cells (about 5,250 at
+the estimate) may be added or moved. Moved flops keep their clock leaf, and
+added flops join existing leaves and scan chains. The ECO must be proved
+equivalent to the frozen RTL, so no pipeline stage can be added.
+
+The base design is built for it:
+
+- The coefficient-out port registers stand in the north strip above the
+  spine, at most 2.0 mm from any ECO pin, so 3.3 ns holds with the registers
+  where they are (1.33 ns of margin in section Port budgets).
+- The bus already runs in the north strip with tracks to spare, so the ECO
+  reroutes its 258 nets west in the same strip and adds buffers there.
+- The coefficient-in registers sit at their pins, so 3.1 ns needs no change.
+
+Rebuffering 258 nets of up to 2 mm at one buffer every 500 um adds about
+1,000 cells, about 1% of the design. Integration notes, section ECO, gives
+the pins of both revisions.
+
+Status
+------
+
+The engine is built with two lanes. RTL freeze is declared: the RTL, the
+reference model and the testbench were complete and passing when the first
+full pass of the layout reached a routed database and GDS, and the outline is
+fixed from that pass's placed cell area at 3312 x 2208 um (7.313 mm2), as
+section Floorplan at RTL freeze derives. From here on an RTL change needs a
+reason from a report, a review or a failing test. The per-unit estimates
+above are kept as the plan's, and section First synthesis gives the counts
+that replaced them. The routed pass, its whole sign-off run and what is still
+open are recorded in the runs records.
