@@ -1,0 +1,26 @@
+# Clock tree repair
+
+source [file join $::env(FLOW_DIR) clock_report.tcl]
+
+# Time the built tree with the layout constraints
+# The port budgets count from the mean clock arrival once the tree stands, so the constraints are read
+# again here, before any repair. The layout constraints leave the test inputs free.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold
+repair_timing_helper
+
+# Move the late memory clocks up the tree and repair what the moves changed
+if {[clock_report::advance_srams] > 0} {
+  repair_timing_helper
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the tree and the repair
+clock_report::sram_arrivals final
+clock_report::summary
+clock_report::scan_enable_tree
