@@ -1,0 +1,139 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. Figures are
+taken from the flow's own reports: setup and hold at the slow corner
+(slow_1p08V_125C) in mode func, with scan flops, clock gates, 5% derates and
+the specification's uncertainty, and with ideal clocks before the clock
+tree. A run is named by the commit of its scripts and RTL. Runs 1 to 10 were
+made during development, before this repository's history begins, so the
+commit given for them names a development snapshot that the history does not
+contain. Runs 1 to 3 and 7 were made on the working tree of that snapshot,
+with LANES given on the command line where it differs from the RTL's
+default.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 22 9 9 9 9 6 20
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow (tracks)
+     - DRC
+     - Area
+   * - 1
+     - 3837f44
+     - Synthesis, LANES = 4
+     - +0.004 (estimate)
+     -
+     -
+     -
+     -
+     - 252,045 cells, 3.37 mm2 of cells
+   * - 2
+     - 3837f44
+     - Synthesis, LANES = 2
+     - +0.01 (estimate)
+     -
+     -
+     -
+     -
+     - 137,905 cells, 1.95 mm2 of cells
+   * - 3
+     - 3837f44
+     - Trial global route, LANES = 4, die 3759 x 2506 um
+     - -2.268, +0.057 after trial repair
+     - -286.7, 0
+     - +0.018
+     - 3,960
+     - not run
+     - 66.5% of the core
+   * - 4
+     - d0cb5fe
+     - Trial global route, planned outline 3108 x 2072 um
+     - -4.387, -0.176 after trial repair
+     - -134.9, -0.45
+     - +0.031
+     - 49,290
+     - not run
+     - 2.351 mm2 of cells, 73.8%
+   * - 5
+     - 2676170
+     - Trial global route, both macros of a slice in one band
+     - -2.767, +0.195 after trial repair
+     - -261.8, 0
+     - not kept
+     - 10,448
+     - not run
+     - 2.329 mm2 of cells, 73.4%
+   * - 6
+     - 6da7e0b
+     - Trial global route, west strip 140 um, gap A to B 60 um
+     - -2.489, -0.121 after trial repair
+     - -480.9, -1.09
+     - +0.026
+     - 9,048
+     - not run
+     - 2.325 mm2 of cells, 73.4%
+   * - 7
+     - 6da7e0b
+     - Trial global route, outline 3312 x 2208 um
+     - -2.432, +0.106 after trial repair
+     - -301.2, 0
+     - +0.023
+     - 4,553
+     - not run
+     - 2.325 mm2 of cells, 64.5%
+
+   * - 8
+     - 034551f
+     - GDS on the freeze outline 3312 x 2208 um; whole sign-off
+     - -0.215 (flow), -0.388 (sign-off)
+     - -1.88 (flow)
+     - +0.021 (flow), -0.034 (sign-off)
+     - 207
+     - 0
+     - 2.394 mm2 of cells, 65.5%
+   * - 9
+     - 5ab6a23
+     - GDS with the routed repair stage; whole sign-off
+     - +0.059 (flow), -0.102 (sign-off)
+     - 0 (flow), -0.18 (sign-off)
+     - +0.027 (flow), +0.022 (sign-off)
+     - 204
+     - 0
+     - 2.388 mm2 of cells, 65.4%
+   * - 10
+     - 2a918c1
+     - GDS with the routed repair restructuring paths and relieving port
+       inputs; whole sign-off
+     - +0.063 (flow), +0.002 (sign-off)
+     - 0
+     - +0.024 (flow), +0.021 (sign-off)
+     - 204
+     - 0
+     - 2.404 mm2 of cells, 65.6%
+
+Run 7 is a trial of the outline. From run 8 on, the committed floorplan is
+the freeze outline, and setup and hold are given after extraction: the flow's
+own figure at nominal RC, and the sign-off's with its 12% RC spread where it
+was run. The DRC column counts the router's markers; the kit's DRC deck is
+run by the whole sign-off.
+
+.. list-table:: Records
+   :header-rows: 1
+
+   * - Record
+     - Runs
+   * - first_synthesis.rst
+     - 1, 2, 3
+   * - first_placement.rst
+     - 4, 5, 6, 7
+   * - first_full_pass.rst
+     - 8
+   * - second_signoff.rst
+     - 9, 10
