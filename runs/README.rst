@@ -117,6 +117,15 @@ default.
      - 204
      - 0
      - 2.404 mm2 of cells, 65.6%
+   * - 11
+     - 21a4413
+     - GDS and whole sign-off from an empty build folder with ``make signoff``
+     - +0.063 (flow), +0.002 (sign-off)
+     - 0
+     - +0.024 (flow), +0.021 (sign-off)
+     - 204
+     - 0
+     - 2.404 mm2 of cells, 65.6%
 
 Run 7 is a trial of the outline. From run 8 on, the committed floorplan is
 the freeze outline, and setup and hold are given after extraction: the flow's
@@ -136,4 +145,4 @@ run by the whole sign-off.
    * - first_full_pass.rst
      - 8
    * - second_signoff.rst
-     - 9, 10
+     - 9, 10, 11

@@ -122,3 +122,20 @@ stays open as listed.
 The setup margin of 2 ps is thin: the clock tree is deep (3.45 ns of
 insertion), and its derates cost about 0.17 ns on paths whose clock branches
 part early. A shallower tree is the next work on timing.
+
+Repeat from an empty build
+--------------------------
+
+Run 11 rebuilt everything with ``make signoff`` from an empty build folder on
+the committed tree, at the same thread counts, and ran the whole sign-off
+and the project's own checks again. Synthesis, the layout and every sign-off
+figure came out equal to run 10's, so the flow repeats exactly:
+
+::
+
+  SIGNOFF OPEN join_engine (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+  figures: ... setup_slack_ns=0.001841 hold_slack_ns=0.020825 power_mw=111.19 ...
+
+The layout check, the slack check (flow setup +0.063 ns, hold +0.024 ns),
+the scan shift through all eight chains and the reset-X simulation passed,
+and each fault run failed as it must.
