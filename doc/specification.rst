@@ -496,6 +496,14 @@ outline grows, because two lanes place 2.33 mm2 of cells, not the 1.9 mm2 of
 the estimate: at 66% the core needs (2.33 + 2.236) / 0.66 = 6.92 mm2 before
 the clock tree and hold repair add about 3%.
 
+Two placement rules keep the north strip to its plan. Cells are blocked from
+the north strip west of the spine, because lane logic placed there pulled its
+nets up through the gap between columns A and B at band 3, and because the
+ECO's bus will need the strip. The coefficient-out port registers, the FIFO's
+read pointer and count and the delivered counter are held in a region that
+covers the north strip above the spine (x from 1809 to 2427 um). The FIFO
+entries are left to the placer, because their 0.18 mm2 would not fit there.
+
 .. list-table:: Outline and regions at RTL freeze
    :header-rows: 1
 
@@ -937,9 +945,10 @@ equivalent to the frozen RTL, so no pipeline stage can be added.
 
 The base design is built for it:
 
-- The coefficient-out port registers stand in the north strip above the
-  spine, at most 2.0 mm from any ECO pin, so 3.3 ns holds with the registers
-  where they are (1.33 ns of margin in section Port budgets).
+- The coefficient-out port registers are held in the north strip above the
+  spine (section Floorplan at RTL freeze). Every ECO pin east of x = 560 um is
+  then within 2.0 mm of every port register, so 3.3 ns holds with the
+  registers where they are (1.33 ns of margin in section Port budgets).
 - The bus already runs in the north strip with tracks to spare, so the ECO
   reroutes its 258 nets west in the same strip and adds buffers there.
 - The coefficient-in registers sit at their pins, so 3.1 ns needs no change.

@@ -1,4 +1,4 @@
-# Gap blockages
+# Placement blockages and the port register region
 
 source [file join $::env(FLOW_DIR) floorplan.tcl]
 set geometry [plan::derive]
@@ -22,3 +22,41 @@ for {set band 0} {$band < $plan::bands} {incr band} {
   }
 }
 puts [format "gap_blockage: %d blockages %.1f um wide between columns A and B" $count [expr {$x1 - $x0}]]
+
+# Keep cells out of the north strip west of the spine
+# Lane logic placed there pulled its nets up through the gap between columns A and B at band 3, which
+# overflowed, and the strip stays free for the coefficient-out bus of the ECO.
+lassign [dict get $geometry core] core_x0 core_y0 core_x1 core_y1
+lassign [dict get $geometry north] north_y0 north_y1
+lassign [dict get $geometry spine] spine_x0 spine_x1
+odb::dbBlockage_create $block [expr {round($core_x0 * $dbu)}] [expr {round($north_y0 * $dbu)}] \
+  [expr {round($spine_x0 * $dbu)}] [expr {round($north_y1 * $dbu)}]
+puts [format "gap_blockage: north strip blocked from x %.1f to %.1f um" $core_x0 $spine_x0]
+
+# Hold the coefficient-out port registers and their control in the north strip above the spine
+# There they stay within reach of both the base pins on the east edge and the ECO pins on the north edge.
+set region [odb::dbRegion_create $block coefficient_out_port]
+odb::dbBox_create $region [expr {round($spine_x0 * $dbu)}] [expr {round($north_y0 * $dbu)}] \
+  [expr {round($spine_x1 * $dbu)}] [expr {round($north_y1 * $dbu)}]
+$region setRegionType INCLUSIVE
+set patterns {coef_out_data* coef_out_valid* delivered* unload_done* read_pointer* fifo_count*}
+set members 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match "u_coefficient_out.*" $name]} {
+    continue
+  }
+  set local [string range $name [string length "u_coefficient_out."] end]
+  foreach pattern $patterns {
+    if {[string match $pattern $local]} {
+      $region addInst $inst
+      incr members
+      break
+    }
+  }
+}
+if {$members < 256} {
+  error "gap_blockage: only $members port registers found for the region"
+}
+puts [format "gap_blockage: %d port registers held in x %.1f to %.1f um, y %.1f to %.1f um" \
+  $members $spine_x0 $spine_x1 $north_y0 $north_y1]

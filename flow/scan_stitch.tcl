@@ -5,6 +5,25 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Move the coefficient-out port registers into their region
+# Global placement may leave them outside, and detailed placement then legalizes them inside the region.
+set region [$block findRegion coefficient_out_port]
+if {$region eq "NULL"} {
+  error "scan_stitch: region coefficient_out_port is missing"
+}
+set fence [lindex [$region getBoundaries] 0]
+set moved 0
+foreach inst [$region getRegionInsts] {
+  set box [$inst getBBox]
+  set x [expr {min(max([$box xMin], [$fence xMin]), [$fence xMax] - [$box getDX])}]
+  set y [expr {min(max([$box yMin], [$fence yMin]), [$fence yMax] - [$box getDY])}]
+  if {$x != [$box xMin] || $y != [$box yMin]} {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "scan_stitch: moved $moved of [llength [$region getRegionInsts]] port registers into their region"
+
 # Collect the scan flops with their placed centres
 set flops {}
 foreach inst [$block getInsts] {
@@ -115,6 +134,7 @@ foreach pair $by_height stripe $stripes {
   }
 
   # Take scan_in through a buffer beside the first flop, since every switching input needs one
+  # The port buffers are marked do-not-touch, because timing repair once removed one as redundant.
   set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
   set previous [odb::dbNet_create $block "scan_in_net_$chain"]
   [$in_buffer findITerm A] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -122,6 +142,7 @@ foreach pair $by_height stripe $stripes {
   set box [[lindex $order 0] getBBox]
   $in_buffer setLocation [$box xMin] [$box yMin]
   $in_buffer setPlacementStatus PLACED
+  $in_buffer setDoNotTouch 1
 
   # Feed the first flop from the buffer and each next one from the flop before
   foreach inst $order {
@@ -143,6 +164,7 @@ foreach pair $by_height stripe $stripes {
   set box [[lindex $order end] getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   sweep [$old getName]
   lappend lengths [llength $order]
   puts "scan_stitch: chain $chain has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
