@@ -126,6 +126,16 @@ default.
      - 204
      - 0
      - 2.404 mm2 of cells, 65.6%
+   * - 12
+     - 7c92540
+     - GDS with the north strip rules; sign-off slack and electrical, whole
+       sign-off not finished
+     - +0.077 (flow), +0.012 (sign-off)
+     - 0
+     - +0.030 (flow), +0.017 (sign-off)
+     - 85
+     - 0
+     - 2.398 mm2 of cells, 65.5%
 
 Run 7 is a trial of the outline. From run 8 on, the committed floorplan is
 the freeze outline, and setup and hold are given after extraction: the flow's
@@ -146,3 +156,5 @@ run by the whole sign-off.
      - 8
    * - second_signoff.rst
      - 9, 10, 11
+   * - north_strip.rst
+     - 12
