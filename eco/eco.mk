@@ -62,7 +62,7 @@ ECO_REPAIR_ROUNDS ?= 3
 eco-repair: $(ECO_RESULTS)/eco_2_repair.odb
 
 $(ECO_WORK)/repair.sha: $(ECO_RESULTS)/eco_1_pins.odb FORCE
-	@$(STAMP) $@ $(ECO_RESULTS)/eco_1_pins.odb $(ECO_COMMON) eco/repair.tcl tools/eco.mk -- \
+	@$(STAMP) $@ $(ECO_RESULTS)/eco_1_pins.odb $(ECO_COMMON) eco/repair.tcl eco/last_beat.tcl tools/eco.mk -- \
 	  setup_margin=$(ECO_SETUP_MARGIN) hold_margin=$(ECO_HOLD_MARGIN) slew_margin=$(ECO_SLEW_MARGIN) \
 	  cap_margin=$(ECO_CAP_MARGIN) rounds=$(ECO_REPAIR_ROUNDS)
 

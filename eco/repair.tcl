@@ -11,6 +11,21 @@ eco::time_layout $stem
 set lines [list [eco::slack_line before] {*}[eco::port_lines before]]
 puts [join $lines "\n"]
 
+# Rebuild the delivered counter so that the handshake acts at its last gate
+source [file join $::env(ECO_DIR) last_beat.tcl]
+global_route -start_incremental
+lassign [last_beat::rebuild $block] rebuilt rebuilt_nets
+eco::legalize $block $rebuilt
+set violations [eco::reroute $rebuilt_nets $::env(REPORTS_DIR)/eco_2_rebuild_drc.rpt]
+if {$violations > 0} {
+  write_db $::env(RESULTS_DIR)/eco_2_repair_violations.odb
+  error "eco_repair: $violations router DRC violations after the counter rebuild"
+}
+eco::time_layout $stem
+lappend lines [eco::slack_line rebuilt] {*}[eco::port_lines rebuilt] \
+  "rebuilt added [llength $rebuilt] cells and routed [dict size $rebuilt_nets] nets, $violations router DRC violations"
+puts [join [lrange $lines end-5 end] "\n"]
+
 # Collect the cones between the coefficient pins and their registers
 # Output ports take the cells that drive them back to their registers, and each input takes every cell that
 # it reaches up to the registers. Coefficient-in is taken too, because its valid input reaches the ready

@@ -25,10 +25,11 @@ def = "build/eco/results/ihp-sg13g2/join_engine/eco/6_final.def"
 gds = "build/eco/results/ihp-sg13g2/join_engine/eco/6_final.gds"
 
 # Everything but the coefficient-out pins as in the base
-# The logic is kept rather than the exact netlist, because the ECO may size and add buffers.
+# Neither the netlist nor its logic is held, because the ECO sizes and adds buffers and rebuilds the
+# delivered counter's next-state logic. The equiv and rtl checks hold the function to the frozen RTL instead.
 [frozen]
 start = "$base_results/6_final.def"
-keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
 except = ["coef_out_*"]
 reason = "the ECO moves the coefficient-out pins from the east edge to the west half of the north edge, in bus order"
