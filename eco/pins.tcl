@@ -102,9 +102,39 @@ foreach name $ports {
 puts "eco_pins: [llength $ports] pins moved to x [format %.2f [lindex [dict get $plan [lindex $ports 0]] 0]] to\
  [format %.2f [lindex [dict get $plan [lindex $ports end]] 0]] um on the north edge"
 
+# Move the buffer where an input's chain branches to the middle of its loads
+# Left beside the old pin on the east edge, the branching buffer of coef_out_ready took its net 2.1 mm east
+# and back again, which cost every register that the ready input steers about 0.4 ns.
+set moved {}
+foreach name $ports {
+  lassign [dict get $chains $name] chain end
+  if {$end eq "" || [[$block findBTerm $name] getIoType] ne "INPUT" ||
+      ![regexp $eco::buffer_pattern [[$end getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$end getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [[$load getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+    }
+  }
+  $end setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+  lappend moved [$end getName]
+  puts "eco_pins: branching buffer [$end getName] of $name moved to the middle of its $loads loads"
+}
+
 # Spread each chain between its new pin and the cell where it ends
 # The cell next to the pin stands at the pin, and the others at even steps towards the end cell.
-set moved {}
 foreach name $ports {
   lassign [dict get $chains $name] chain end
   set count [llength $chain]
