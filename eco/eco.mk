@@ -28,6 +28,32 @@ $(ECO_REPORTS)/port_timing.rpt: $(ECO_BASE_DB) eco/port_timing.tcl eco/pin_plan.
 	  ECO_INPUT_DB=$(ECO_BASE_DB) PORT_TIMING_REPORT=$@ > /dev/null
 	@sed -n '1,/^$$/p' $@
 
+# ---------------------------------------------------------------- coefficient port paths
+
+# Trace every coefficient port path of one revision at its own budgets
+# PORT_PATHS_REVISION picks the database and constraints (base or eco); either can be given instead.
+.PHONY: port-paths
+PORT_PATHS_REVISION ?= base
+PORT_PATHS_DB_base = $(ECO_BASE_DB)
+PORT_PATHS_DB_eco = $(ECO_RESULTS)/6_final.odb
+PORT_PATHS_SDC_base = $(SDC)
+PORT_PATHS_SDC_eco = $(ECO_SDC)
+PORT_PATHS_DB ?= $(PORT_PATHS_DB_$(PORT_PATHS_REVISION))
+PORT_PATHS_SDC ?= $(PORT_PATHS_SDC_$(PORT_PATHS_REVISION))
+PORT_PATHS_REPORT := $(ECO_REPORTS)/port_paths_$(PORT_PATHS_REVISION).rpt
+
+port-paths: $(PORT_PATHS_REPORT)
+
+# The ECO's GDS step writes its final database
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds ;
+
+$(PORT_PATHS_REPORT): $(PORT_PATHS_DB) $(PORT_PATHS_SDC) eco/port_paths.tcl constraints/func.sdc flow/floorplan.tcl
+	@[ -n "$(PORT_PATHS_DB)" ] && [ -n "$(PORT_PATHS_SDC)" ] \
+	  || { echo "port-paths: revision $(PORT_PATHS_REVISION) is neither base nor eco"; exit 1; }
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/port_paths.tcl RUN_LOG_NAME_STEM=port_paths_$(PORT_PATHS_REVISION) \
+	  PORT_PATHS_DB=$(PORT_PATHS_DB) PORT_PATHS_SDC=$(PORT_PATHS_SDC) PORT_PATHS_REPORT=$@ > /dev/null
+	@sed -n '1,/^$$/p' $@
+
 # ---------------------------------------------------------------- ECO stages
 
 .PHONY: eco eco-pins
