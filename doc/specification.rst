@@ -710,8 +710,10 @@ Port budgets count from the mean clock arrival at the registers, so the
 clock's insertion delay drops out. A port register clocked later than the
 mean loses the difference. The clock tree keeps every port register within
 the sign-off bound for a design with macros (3% of the period or 500 ps of
-the mean), and every least margin below exceeds 0.5 ns. Each port register stands next to its pins, except
-that the coefficient-out registers stand in the north strip above the spine.
+the mean), and every least margin below exceeds 0.5 ns. The table assumes
+that each port register stands next to its pins, except that the
+coefficient-out registers stand in the north strip above the spine. The
+layout differs for coefficient-in (see Port paths as built, below).
 The inside time is the period less the setup uncertainty and the outside
 budget. An output path is the flop's 0.37 ns and the wire to the pin. An
 input path is the wire and the 0.32 ns setup. ``coef_out_ready`` also steers
@@ -809,6 +811,277 @@ every port has 25% of the 40 ns period outside and 29.81 ns inside, which
 covers any distance in the block many times over. The scan chains begin and
 end in the west strip, so the scan ports' distances are the same in both
 modes.
+
+Port paths as built
+^^^^^^^^^^^^^^^^^^^
+
+The tables below give the worst setup path of every coefficient port in the
+layouts of the release run (run 20, commit 18d3a70), each timed at its own
+revision's budgets at the slow corner, on wires extracted as sign-off
+extracts them. You get the base's figures with ``make port-paths``
+(``constraints/func.sdc``) and the ECO's with
+``make port-paths PORT_PATHS_REVISION=eco`` (``eco/func.sdc``). The figures
+below were taken on run 20's own databases, named with ``ECO_BASE_DB`` for
+the base and ``PORT_PATHS_DB`` for the ECO. The report,
+``port_paths_base.rpt`` or ``port_paths_eco.rpt`` in the ECO's reports
+folder, also lists every bit, every register that an input reaches, and
+the worst path of each port in full.
+
+Cells are counted between the pin and the register, as buffers and
+inverters plus logic gates. The distance is taken from the pin to the
+register's cell, and the path length from cell to cell along the path. Wire
+and buffers is the delay of the nets, buffers and inverters, and logic that
+of the other gates. A bus row gives its worst bit, with the range over all
+bits in parentheses.
+
+.. list-table:: Base revision, run 20 (2.5 ns budgets)
+   :header-rows: 1
+
+   * - Port
+     - Register
+     - Cells
+     - Distance (um)
+     - Path (um)
+     - Wire and buffers (ns)
+     - Logic (ns)
+     - Slack (ns)
+   * - ``coef_in_valid``
+     - ``coef_in_ready``, band 1 west channel
+     - 4 + 14
+     - 2,568
+     - 2,653
+     - 0.461
+     - 1.874
+     - +0.517
+   * - ``coef_in_data[62]`` (all bits)
+     - ``stage_data[0][62]``, band 0 spine
+     - 2 + 0 (1 to 2 + 0)
+     - 80 (36 to 1,291)
+     - 80 (47 to 1,291)
+     - 0.744 (0.233 to 0.759)
+     - 0
+     - +2.070 (to +2.545)
+   * - ``coef_out_ready``
+     - ``delivered[9]``, north strip
+     - 1 + 7
+     - 1,621
+     - 1,662
+     - 0.287
+     - 1.938
+     - +0.550
+   * - ``coef_in_ready``
+     - ``coef_in_ready``, band 1 west channel
+     - 2 + 0
+     - 2,567
+     - 2,567
+     - 1.161
+     - 0
+     - +1.562
+   * - ``coef_out_valid``
+     - ``coef_out_valid``, north strip
+     - 2 + 0
+     - 1,076
+     - 1,076
+     - 1.523
+     - 0
+     - +1.366
+   * - ``coef_out_data[2]`` (all bits)
+     - ``coef_out_data[2]``, north strip
+     - 2 + 0 (1 to 3 + 0)
+     - 1,216 (914 to 1,486)
+     - 1,216 (914 to 1,486)
+     - 1.735 (0.416 to 2.182)
+     - 0
+     - +0.724 (to +2.245)
+
+.. list-table:: ECO revision, run 20 (3.1 ns and 3.3 ns budgets)
+   :header-rows: 1
+
+   * - Port
+     - Register
+     - Cells
+     - Distance (um)
+     - Path (um)
+     - Wire and buffers (ns)
+     - Logic (ns)
+     - Slack (ns)
+   * - ``coef_in_valid``
+     - ``coef_in_ready``, band 1 west channel
+     - 4 + 14
+     - 2,568
+     - 2,653
+     - 0.479
+     - 1.677
+     - +0.102
+   * - ``coef_in_data[62]`` (all bits)
+     - ``stage_data[0][62]``, band 0 spine
+     - 2 + 0 (1 to 2 + 0)
+     - 80 (36 to 1,291)
+     - 80 (47 to 1,291)
+     - 0.744 (0.233 to 0.759)
+     - 0
+     - +1.471 (to +1.946)
+   * - ``coef_out_ready``
+     - ``unload_done``, north strip
+     - 6 + 6
+     - 307
+     - 3,503
+     - 0.739
+     - 1.284
+     - -0.013
+   * - ``coef_in_ready``
+     - ``coef_in_ready``, band 1 west channel
+     - 2 + 0
+     - 2,567
+     - 2,567
+     - 1.160
+     - 0
+     - +0.957
+   * - ``coef_out_valid``
+     - ``coef_out_valid``, north strip
+     - 3 + 0
+     - 755
+     - 773
+     - 1.295
+     - 0
+     - +0.825
+   * - ``coef_out_data[37]`` (all bits)
+     - ``coef_out_data[37]``, north strip
+     - 2 + 0 (1 to 3 + 0)
+     - 918 (461 to 1,061)
+     - 919 (461 to 1,153)
+     - 1.147 (0.350 to 1.429)
+     - 0
+     - +0.510 (to +1.633)
+
+Two inputs reach more than one register. The worst slack of each group
+is given below.
+
+.. list-table:: Registers reached by the coefficient inputs (slack in ns)
+   :header-rows: 1
+
+   * - Input
+     - Registers
+     - Count
+     - Base
+     - ECO
+   * - ``coef_in_valid``
+     - ``coef_in_ready``
+     - 1
+     - +0.517
+     - +0.102
+   * -
+     - ``load_count``
+     - 11
+     - +0.608
+     - +0.193
+   * -
+     - ``stage_lanes[0]``
+     - 2
+     - +2.141
+     - +1.511
+   * - ``coef_out_ready``
+     - ``coef_out_data`` enables
+     - 256
+     - +0.775
+     - +0.055
+   * -
+     - ``coef_out_valid``
+     - 1
+     - +2.094
+     - +0.899
+   * -
+     - ``read_pointer``
+     - 4
+     - +0.795
+     - +0.084
+   * -
+     - ``fifo_count``
+     - 4
+     - +0.720
+     - -0.004
+   * -
+     - ``credits``
+     - 4
+     - +0.632
+     - +0.058
+   * -
+     - ``delivered``
+     - 10
+     - +0.550
+     - +0.010
+   * -
+     - ``unload_done``
+     - 1
+     - +0.663
+     - -0.013
+
+The coefficient-out data and valid paths keep to the table above. They are
+buffer chains no longer than its farthest pin. Their flops take up to
+1.39 ns (base) and 1.16 ns (ECO) from clock to output instead of 0.37 ns,
+because each flop drives the first stretch of its wire itself. The other
+paths go beyond the table, and their causes follow.
+
+``coef_in_valid`` and ``coef_in_ready``. The ready register loads
+``early_reset_n && load_enable && !count_next[10]``, and ``count_next`` adds
+``coef_in_valid && coef_in_ready`` to ``load_count``. The valid input
+therefore reaches the ready register through the carry of the 11-bit
+counter, which synthesis builds as a chain of 14 gates, most of them nand
+and nor gates.
+The RTL is frozen, so the depth stands. The ready register, the 11 count
+registers and the two first-stage lane flags are placed together in band 1's
+west channel, near (296, 807) um and next to the sequencer, 2.57 mm from their
+pins. The sequencer reads the count (``load_finished`` and the status
+register) and drives ``load_enable`` and ``load_restart``, and nothing holds
+the registers near the pins. Both revisions meet their budgets, so the path
+stands for this release. A base placement change can shorten it: a region
+at the south end of the spine beside the coefficient-in pins, as the
+coefficient-out port registers have in the north strip, would hold these 14
+registers. It moves about 2.3 mm of wire onto register paths to and from the
+sequencer, which have a whole cycle and a few gates (about 1.3 ns at
+0.55 ns/mm). It would remove most of the 0.46 to 0.48 ns of wire and
+buffers from the valid input, which raises its slack by about 0.4 ns, and
+about 0.9 ns of the 1.16 ns from the ready output, before any change in the
+register's clock arrival. Take this change only when the base is rebuilt for
+another reason, because the base must then be signed off again and the ECO
+built on it.
+
+``coef_in_data``. Each bit has one buffer before its first-stage register,
+but 224 of the 256 registers stand more than 0.30 mm from their pins, up to
+1.29 mm. The first stage feeds only the second, which feeds lane 0 and the
+third stage, so the placer spreads both stages over the spine and channels
+of band 0 towards lane 0's slices in bands 0 and 1. The paths meet the ECO
+budget by 1.47 ns or more, so they stand. A region could hold the first
+stage beside the pins, but the gain is not needed.
+
+``coef_out_ready`` in the base. The worst path goes through seven gates to
+the ``delivered`` counter, which ``coef_out_valid && coef_out_ready``
+enables. Synthesis builds the counter's increment and the ``&delivered``
+term of ``unload_done`` as one chain of and gates, and the ready input
+enters at its head. That takes 1.94 ns, where the table allows about 0.7 ns
+for the steering. The counter stands at the west end of the port register
+region, 1.62 mm from the east pin, against 1.44 mm in the table. The region
+serves the east pins of the base and the north pins of the ECO, so moving
+the counter east would cost the ECO what it gains the base. The path meets
+by 0.550 ns and stands.
+
+``coef_out_ready`` in the ECO. The same chain of six and gates, resized by
+the ECO, reaches ``unload_done``, whose clock arrives 0.44 ns before the
+reference that the budget counts from. The register is 307 um from the pin, but the
+path is 3.5 mm long. The ECO moved the pin, and its repair added two
+inverters on the new wire and enlarged the port's input buffer
+(``input20651``), but left that buffer where the base placed it, beside the
+old pin on the east edge (x = 3267 um). The ready wire therefore runs from
+the new pin at x = 1649 um east to that buffer and back west to the chain's
+first gate at x = 2335 um.
+This detour is why ``coef_out_ready`` misses by 0.013 ns at ``unload_done``
+and by 0.004 ns at ``fifo_count[3]``, the two endpoints that sign-off
+reports, and why its 256 data enables keep only 0.055 ns. Moving that one
+buffer beside the chain's first gate is within the ECO's rules and takes
+about 2.1 mm off the path. The base's path of 1.66 mm spends 0.29 ns in
+wire and buffers against 0.74 ns here, so the move should recover about
+0.4 ns. It has not been run. A base placement change cannot help, because
+in the base the buffer belongs at the east pin.
 
 Cell and area estimate
 ----------------------
