@@ -180,10 +180,31 @@ proc last_beat::rebuild {block} {
   [$done findITerm D] disconnect
   [$done findITerm D] connect $done_data
 
+  # Buffer unload_start for each group of four bits, to keep to the library's fanout limit of 8
+  set starts {}
+  for {set first 0} {$first < $width} {incr first 4} {
+    set group [lrange $flops $first [expr {$first + 3}]]
+    set sum_x 0
+    set sum_y 0
+    foreach flop $group {
+      lassign [$flop getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set point [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    set net [last_beat::add_net $block ${prefix}_start_$first]
+    lappend added [last_beat::add_cell $block sg13g2_buf_2 ${prefix}_start_buf_$first $point \
+      [dict create A $start X $net]]
+    foreach flop $group {
+      lappend starts $net
+    }
+  }
+
   # Select each bit's next value with the handshake
   for {set bit 0} {$bit < $width} {incr bit} {
     set flop [lindex $flops $bit]
     set point [$flop getLocation]
+    set start [lindex $starts $bit]
     set next [last_beat::add_net $block ${prefix}_next_$bit]
     if {$bit == 0} {
       lappend added [last_beat::add_cell $block sg13g2_nor2_1 ${prefix}_next_nor_$bit $point \
