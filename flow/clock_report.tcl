@@ -146,6 +146,53 @@ proc clock_report::advance_srams {{rounds 3}} {
   return $moved
 }
 
+# Print the depth and cell count of the clk tree and the arrival of its edge at the sinks
+# Arrivals are the late ones at the slow corner, derates included, at every register and memory clock pin.
+proc clock_report::tree {label} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm clk] getNet]]
+  set level 0
+  set cells 0
+  set sinks 0
+  set shallow ""
+  set deep 0
+  set sum 0.0
+  set earliest ""
+  set latest 0.0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+          incr cells
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+          continue
+        }
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set arrival [get_property $pin arrival_max_rise]
+        set sum [expr {$sum + $arrival}]
+        set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+        set shallow [expr {$shallow eq "" ? $level : min($shallow, $level)}]
+        set deep [expr {max($deep, $level)}]
+        incr sinks
+      }
+    }
+    set nets $next
+    incr level
+  }
+  puts [format "clock_report: %s tree of %d cells, %d sinks at depth %d to %d, arrival %.3f to %.3f ns, mean %.3f ns" \
+    $label $cells $sinks $shallow $deep $earliest $latest [expr {$sum / $sinks}]]
+}
+
 # Print skew, insertion delay and slack by corner
 proc clock_report::summary {} {
   report_clock_skew -setup -digits 3

@@ -52,7 +52,8 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/gap_blockage.tcl
 # Clock tree
 # Keep the leaf clusters to the library's fanout limit of 8, which binds the tree too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
+# Leave the repeater distance to the tree builder. A bound of 200 um put a cell every 200 to 320 um on
+# paths of 4.6 mm from the west-edge pin, 24 to 40 levels and 3.45 ns of mean latency at the slow corner.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export LAYOUT_SDC = $(FLOW_DIR)/flow.sdc

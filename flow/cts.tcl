@@ -8,6 +8,7 @@ source [file join $::env(FLOW_DIR) clock_report.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 estimate_parasitics -placement
+clock_report::tree built
 
 # Repair setup and hold
 repair_timing_helper
@@ -21,6 +22,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Report the tree and the repair
+clock_report::tree final
 clock_report::sram_arrivals final
 clock_report::summary
 clock_report::scan_enable_tree
