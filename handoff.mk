@@ -5,7 +5,7 @@
 HANDOFF_REVISIONS ?= base eco
 HANDOFF_CORES := 4
 
-handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS)) $(if $(filter base,$(HANDOFF_REVISIONS)),handoff-check-fault)
 
 # ---------------------------------------------------------------- revisions
 
@@ -179,3 +179,30 @@ $(HANDOFF_WORK)/check.log: $(HANDOFF_WORK)/check.sha
 	done
 	@mv $@.new $@
 	@echo "handoff: every $(HANDOFF_REVISION) view reads back"
+
+# ---------------------------------------------------------------- fault run of the abstract check
+
+# See the abstract check fail on a copy of the base abstract without the antenna areas of one pin
+.PHONY: handoff-check-fault
+HANDOFF_FAULT_PIN := clk
+HANDOFF_FAULT_WORK := $(BUILD)/handoff/work/fault
+HANDOFF_FAULT_LEF := $(HANDOFF_FAULT_WORK)/$(TOP).lef
+HANDOFF_FAULT_LOG := $(HANDOFF_FAULT_WORK)/logs/ihp-sg13g2/$(TOP)/base/check_views.log
+
+handoff-check-fault: handoff-base
+	@mkdir -p $(HANDOFF_FAULT_WORK)
+	@sed '/^  PIN $(HANDOFF_FAULT_PIN)$$/,/^  END $(HANDOFF_FAULT_PIN)$$/{/ANTENNA/d}' $(BUILD)/handoff/base/$(TOP).lef \
+	  > $(HANDOFF_FAULT_LEF)
+	@! cmp -s $(BUILD)/handoff/base/$(TOP).lef $(HANDOFF_FAULT_LEF) \
+	  || { echo "handoff-check-fault: FAIL, $(HANDOFF_FAULT_PIN) has no antenna areas to remove"; exit 1; }
+	@echo "handoff-check-fault: checking a copy of the base abstract without the antenna areas of $(HANDOFF_FAULT_PIN)"
+	@if $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	    WORK_HOME=$(HANDOFF_FAULT_WORK) FLOW_VARIANT=base SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(HANDOFF_CORES) \
+	    $(FLOW_TOOL_ARGS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/handoff_check.tcl RUN_LOG_NAME_STEM=check_views \
+	    HANDOFF_CHECK=views HANDOFF_DIR=$(BUILD)/handoff/base HANDOFF_WORK=$(HANDOFF_FAULT_WORK) \
+	    HANDOFF_CHECK_LEF=$(HANDOFF_FAULT_LEF) | grep --line-buffered -E '^(PASS|FAIL|INFO) lef'; \
+	  grep -q '^CHECK PASS' $(HANDOFF_FAULT_LOG); then \
+	  echo "handoff-check-fault: FAIL, the check passed a pin without its antenna area"; exit 1; fi
+	@grep -q '^FAIL lef_antenna: .*$(HANDOFF_FAULT_PIN) gate' $(HANDOFF_FAULT_LOG) \
+	  || { echo "handoff-check-fault: FAIL, the check failed for another reason"; tail -5 $(HANDOFF_FAULT_LOG); exit 1; }
+	@echo "handoff-check-fault: the check fails a pin without its antenna area, as it must"

@@ -66,8 +66,8 @@ proc link_block {netlist} {
 set revision $::env(FLOW_VARIANT)
 switch $check {
   views {
-    # Read the abstract
-    set lef_file $views/$design.lef
+    # Read the abstract, or the copy that a fault run names
+    set lef_file [expr {[info exists ::env(HANDOFF_CHECK_LEF)] ? $::env(HANDOFF_CHECK_LEF) : "$views/$design.lef"}]
     read_lef $lef_file
     set master [[ord::get_db] findMaster $design]
     if {$master eq "NULL"} {
@@ -107,6 +107,43 @@ switch $check {
     report_result [expr {[dict size $signal_pins] > 0 && [llength $pins_without_shape] == 0}] lef_pins \
       "[dict size $signal_pins] signal pins,\
        [llength $pins_without_shape] without a routing shape[examples $pins_without_shape]"
+
+    # Check that every signal pin carries its antenna area: gate area on an input, diffusion area on an output
+    set with_gate 0
+    set with_diffusion 0
+    set without_area {}
+    set no_gate_inside {}
+    foreach term [$master getMTerms] {
+      if {[$term getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set gate_areas [expr {[$term hasDefaultAntennaModel] ? [[$term getDefaultAntennaModel] getGateArea] : {}}]
+      set diffusion_areas [$term getDiffArea]
+      set direction [$term getIoType]
+      set missing {}
+      if {$direction in {INPUT INOUT}} {
+        if {[llength $gate_areas] == 0} {
+          lappend missing gate
+        } elseif {[lindex $gate_areas 0 0] == 0} {
+          lappend no_gate_inside [$term getName]
+        }
+      }
+      if {$direction in {OUTPUT INOUT} && [llength $diffusion_areas] == 0} {
+        lappend missing diffusion
+      }
+      if {[llength $missing]} {
+        lappend without_area "[$term getName] [join $missing { and }]"
+      }
+      incr with_gate [expr {[llength $gate_areas] > 0}]
+      incr with_diffusion [expr {[llength $diffusion_areas] > 0}]
+    }
+    report_result [expr {[dict size $signal_pins] > 0 && [llength $without_area] == 0}] lef_antenna \
+      "$with_gate pins with gate area, $with_diffusion with diffusion area,\
+       [llength $without_area] without the area of their direction[examples $without_area]"
+    if {[llength $no_gate_inside]} {
+      puts "INFO lef_antenna: gate area 0 on [llength $no_gate_inside] inputs that meet no gate inside the\
+        block[examples $no_gate_inside]"
+    }
 
     # Check the supply pins on the grid's top layer
     foreach {name type} {VDD POWER VSS GROUND} {
