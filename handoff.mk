@@ -206,3 +206,20 @@ handoff-check-fault: handoff-base
 	@grep -q '^FAIL lef_antenna: .*$(HANDOFF_FAULT_PIN) gate' $(HANDOFF_FAULT_LOG) \
 	  || { echo "handoff-check-fault: FAIL, the check failed for another reason"; tail -5 $(HANDOFF_FAULT_LOG); exit 1; }
 	@echo "handoff-check-fault: the check fails a pin without its antenna area, as it must"
+
+# ---------------------------------------------------------------- stricter antenna deck
+
+# Run a stricter copy of the kit's antenna deck on one revision's final GDS, outside CI
+# The kit's deck lets a driver that only a higher metal joins protect the gates below it, so it passes
+# nets that a top's own wiring can break. The copy is written at run time from the kit's deck.
+.PHONY: antenna-strict
+REVISION ?= base
+ANTENNA_KIT_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_GDS ?= $(if $(filter eco,$(REVISION)),$(HANDOFF_ECO_GDS),$(HANDOFF_BASE_GDS))
+
+antenna-strict:
+	@case "$(REVISION)" in base|eco) ;; *) echo "antenna-strict: REVISION must be base or eco"; exit 1;; esac
+	@test -f "$(ANTENNA_GDS)" || { echo "antenna-strict: FAIL, no GDS $(ANTENNA_GDS); build the revision or \
+	  point HANDOFF_$(if $(filter eco,$(REVISION)),ECO,BASE)_GDS at one"; exit 1; }
+	python3 scripts/antenna_strict.py --kit-deck $(ANTENNA_KIT_DECK) --gds $(ANTENNA_GDS) --top $(TOP) \
+	  --folder $(BUILD)/antenna/$(REVISION) $(if $(SUMMARY_ONLY),--summary-only)
