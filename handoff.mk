@@ -212,6 +212,7 @@ handoff-check-fault: handoff-base
 # Run a stricter copy of the kit's antenna deck on one revision's final GDS, outside CI
 # The kit's deck lets a driver that only a higher metal joins protect the gates below it, so it passes
 # nets that a top's own wiring can break. The copy is written at run time from the kit's deck.
+# SUMMARY_ONLY=1 summarizes the last report of the revision again without running the deck.
 .PHONY: antenna-strict
 REVISION ?= base
 ANTENNA_KIT_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc

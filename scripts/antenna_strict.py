@@ -60,7 +60,7 @@ def run_deck(deck, gds, top, report, log):
         process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
             stream.write(line)
-            if "Executing" in line or "polygons in the design" in line or "ERROR" in line:
+            if re.search(r"Executing|Evaluating|Creating|polygons in the design|ERROR", line):
                 print("antenna_strict: " + line.split(" : ", 1)[-1].strip(), flush=True)
         status = process.wait()
     seconds = time.monotonic() - start
