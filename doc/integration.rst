@@ -280,5 +280,83 @@ The SDC of each mode sources the sign-off command's helper for the mean
 clock arrival (``at_mean_arrival``), so a timer that reads it needs that
 file. The Liberty models cover the functional mode only, with ``scan_en``
 and ``test_mode`` at 0. Not checked on the views: DRC and LVS of the GDS
-outside the block's own sign-off, the GDS against the LEF, and timing of the
-models at the typical corner, which is not written.
+outside the block's own sign-off, the GDS against the LEF, the LEF's antenna
+data beyond its gate and diffusion areas (section Antennas), and timing of
+the models at the typical corner, which is not written.
+
+Antennas
+--------
+
+The LEF view gives every signal pin the antenna data of the block's side of
+its net, so that the chip's antenna repair and check can count the block's
+gates, diffusion and wiring on every net that reaches a pin. Every input
+has a gate area and every output a diffusion area, each the sum of the
+cells' LEF values over the pin's net inside the block. The read-back in
+``make handoff`` fails on a signal pin without the area of its direction.
+
+.. list-table:: Antenna data at the pins (base revision)
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Data at the pin
+   * - Inputs with no diode inside the block
+     - 256
+     - ``ANTENNAGATEAREA`` of the input cell, 0.1807 um2 on most (a
+       ``sg13g2_buf_1``) and up to 1.9344 um2
+   * - Inputs with a diode inside the block
+     - 140
+     - ``ANTENNAGATEAREA``, and ``ANTENNADIFFAREA`` 2.0154 um2 of the
+       ``sg13g2_antennanp``
+   * - ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``
+     - 4
+     - ``ANTENNAGATEAREA 0``, because these inputs meet no gate in the block
+   * - Outputs
+     - 308
+     - ``ANTENNADIFFAREA`` of the output driver, 0.7068 to 0.7086 um2
+
+Every pin that is wired in the block also has the partial metal, side and
+cut areas of that wiring by layer (``ANTENNAPARTIALMETALAREA``,
+``ANTENNAPARTIALMETALSIDEAREA``, ``ANTENNAPARTIALCUTAREA``) and, under
+``ANTENNAMODEL OXIDE1``, the cumulative ratios that the block's wiring
+reaches (``ANTENNAMAXAREACAR``, ``ANTENNAMAXSIDEAREACAR``,
+``ANTENNAMAXCUTCAR``). Each gate and diffusion area is given on the layer at
+which the block's wiring first joins it to the pin. That is a layer above
+the pin's own on 338 of the 400 inputs, mostly Metal5, and on 118 of the 308
+outputs (208 in the ECO revision, whose north pins are on Metal2).
+
+At these pins the chip must do the following:
+
+- Read the LEF view with its antenna data into the antenna repair and the
+  antenna check, and count the block's gate, diffusion and partial areas on
+  each net. A check that ignores a block's pin data sees no gate at the
+  inputs and passes nets that break in the GDS.
+- Check against the kit's antenna rules (section 7.1, Antenna Rules, of
+  the kit's layout rules: a cumulative metal ratio of 200 and a cumulative
+  via ratio of 20 without a diode), with the kit's technology LEF for the
+  router and the kit's KLayout antenna deck on the merged GDS.
+- Protect every input that has no diode in the block. Its own wiring
+  already reaches a cumulative ratio of up to 196.6 (``err_group[3]``, and
+  above 100 on 109 of the 256). At 0.1807 um2 of gate this leaves about
+  0.6 um2 of the chip's metal, a few microns of wire, before the chip's
+  driver joins the net. Place an ``sg13g2_antennanp`` beside each such pin
+  and join it on the pin's layer, or have the driver join the net on the
+  pin's layer or below. Where neither is possible, break the long wire with
+  a jump to a higher layer next to the pin, so that it joins the pin only
+  once the driver has joined it.
+- Count the block's output drivers only from the layer that the LEF gives.
+  Below that layer the chip's gates on a net from the block see the chip's
+  metal and the block's partial areas without any diffusion, and long nets
+  need a diode beside the chip's gates.
+- Run the stricter copy of the kit's deck on the chip's GDS as well.
+  The kit's deck counts a driver that only a higher metal joins, so it
+  passes the nets described above. ``make antenna-strict`` writes
+  that copy and runs it on one revision's GDS (``REVISION=base`` or
+  ``eco``). It takes about 40 minutes on one core and 7 GB.
+
+The stricter deck found no violation in either revision's GDS (run 20's
+layouts, in the run record Antenna data at the block's edge). Not checked: the nets across
+the block's edge, because no chip layout exists here, and any chip-level
+antenna check with the LEF view. The partial areas and ratios that the
+abstract writer gives were compared with the routed wiring on three pins of
+the base only.
