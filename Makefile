@@ -270,7 +270,7 @@ signoff: feed-points
 	$(MAKE) floorplan-check slack-check gate-checks
 	$(MAKE) eco
 	$(SIGNOFF_ECO) --record --out $(SIGNOFF_OUT)/eco
-	$(MAKE) eco-check eco-check-fault eco-floorplan-check eco-gate-checks eco-equivalence eco-clock-tree
+	$(MAKE) eco-check eco-check-fault eco-floorplan-check eco-gate-checks eco-equivalence eco-clock-tree handoff
 
 # ---------------------------------------------------------------- ECO revision
 
