@@ -223,9 +223,12 @@ Clocks
 ------
 
 ``clk`` is the only clock input, 158.976 MHz (6.29 ns) in functional mode and
-25 MHz in scan shift. The block's tree reaches its registers 1.6 ns (fast
-corner) to 3.7 ns (slow corner) after the pin, and the Liberty views carry
-this insertion delay, so balance the chip's tree to it. The AXI clock is
+25 MHz in scan shift. The block's tree reaches its registers on average
+0.99 ns (fast corner), 1.43 ns (typical) and 2.22 ns (slow corner) after the
+pin, with a skew of 0.19 ns at the slow corner (sign-off's clocks check on
+the base of release 1.1). The Liberty views carry this insertion delay, so
+balance the chip's tree to it. Release 1.0 had a longer tree (3.45 ns at the
+slow corner), so a chip balanced to its views must be balanced again. The AXI clock is
 made inside the block (section AXI clock and phase), and there are no
 asynchronous clocks.
 

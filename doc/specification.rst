@@ -1297,6 +1297,16 @@ registers near the mean arrival, as section Port budgets asks. The cell library'
 of 8 binds the tree as well, so a leaf drives at most eight sinks. The tree's
 buffers and their placement are frozen for the ECO.
 
+The tree builder chooses its own repeater spacing. Up to release 1.0 the
+flow bounded it at 200 um, which put a repeater every 200 to 320 um on paths
+of about 4.6 mm from the west-edge pin to the far side of the balanced tree.
+That tree had 24 to 40 levels and a mean latency of 3.45 ns at the slow
+corner, and each port path paid the 5% derates on the part of it that the
+path does not share with the mean reference. Without the bound the tree has
+11 to 17 levels, 2,842 cells and a mean latency of 2.22 ns at the slow
+corner (1.43 ns typical, 0.99 ns fast), and the clock draws about 1 mW less.
+The run record Clock tree depth gives the analysis.
+
 Flops are swapped for scan flops after the floorplan and stitched by location
 after the first global placement into eight balanced chains of 2,048 or
 2,049 flops. Every chain begins and ends in the west strip, next to its
@@ -1315,11 +1325,15 @@ unchanged bit order and tightens the budgets of coefficient-in to 3.1 ns and
 of coefficient-out to 3.3 ns. It works on the signed-off routed database.
 The clock tree's buffers and placement, the macros, the power grid and every
 other pin stay as they are. At most 5% of the standard cells may be added or moved. The final base
-(runs 19 and 20) has 163,503 standard cells, counting the clock tree, tie
+(with the shorter clock tree, from commit e55ed24 on) has 161,802 standard cells, counting the clock tree, tie
 cells and antenna diodes but neither fillers nor macros, so the bound, which
-sign-off holds as a goal on cells added plus cells moved, is 8,175. Moved flops keep their
+sign-off holds as a goal on cells added plus cells moved, is 8,090. Moved flops keep their
 clock leaf, and added flops join existing leaves and scan chains. The ECO must be proved
-equivalent to the frozen RTL, so no pipeline stage can be added.
+equivalent to the frozen RTL, so no pipeline stage can be added. Logic may
+be rebuilt where the function stays the same, and the ECO rebuilds one
+counter (below). Sign-off's frozen check therefore holds the ports, the clock
+tree, the pins, the pin order, the outline and the TopMetal1 grid, and its
+equiv and rtl checks hold the function.
 
 The base design is built for it:
 
@@ -1330,10 +1344,24 @@ The base design is built for it:
 - The bus already runs in the north strip with tracks to spare, so the ECO
   reroutes its 258 nets west in the same strip and adds buffers there.
 - The coefficient-in data registers take their inputs through one buffer
-  and meet 3.1 ns as placed. The ready register stands in the west strip,
-  2.5 mm from its pins, and its path from ``coef_in_valid`` misses 3.1 ns
-  by 0.29 ns on the layout of run 17, so the ECO repairs that path too (see
-  the runs record of the coefficient ports at the ECO budgets).
+  and meet 3.1 ns as placed. The ready register stands in band 1's west
+  channel beside the sequencer, 2.57 mm from its pins, and its path from
+  ``coef_in_valid`` misses 3.1 ns before the ECO's repair (by 0.29 ns on the
+  layout of run 17), so the ECO repairs that path too (section Port paths as
+  built).
+
+The ECO also rebuilds the next-state logic of ``delivered`` and
+``unload_done`` in coefficient_out. Synthesis built the counter's increment
+and its all-ones term as one chain of and gates that starts at the
+handshake, so ``coef_out_ready`` passed six gates before it reached
+``unload_done``. The rebuilt logic forms the all-ones prefixes and the
+increment from the counter's registers, and the handshake acts at the last
+gate: an and gate for ``unload_done`` and the select of a mux for each
+counter bit. ``unload_start`` reaches the counter through one buffer for
+each four bits, to keep the fanout limit of 8. The function is unchanged, and
+the equivalence proof of the ECO's netlist against the frozen RTL covers it.
+The ECO's pin stage also moves the buffer where ``coef_out_ready`` branches
+from the old east pin to the middle of its loads.
 
 The plan estimated about 1,000 added buffers for the 258 nets. The ECO of
 the release run adds 109 buffers and inverters and moves 525 cells by

@@ -230,6 +230,61 @@ default.
      - 1
      - 0
      - 2.394 mm2 of cells, 65.5%
+   * - 21
+     - 786766f
+     - Release check: ``make signoff`` from a clean checkout and an empty
+       build folder, with the lock beside it
+     - base +0.021, ECO -0.014 (sign-off)
+     -
+     - base +0.022, ECO +0.020 (sign-off)
+     - 1
+     - 0
+     - as run 20
+   * - 22a
+     - 3fda838, first form
+     - ECO on run 20's layout, counter rebuilt, ready from the port's net
+     - -0.298 (ECO, flow)
+     - -24.264
+     - +0.022 (ECO, flow)
+     -
+     - 0
+     -
+   * - 22b
+     - 3fda838
+     - ECO on run 20's layout, counter rebuilt
+     - +0.012 (ECO, flow)
+     - 0
+     - +0.020 (ECO, flow)
+     -
+     - 0
+     - 192 cells added by the repair stage
+   * - 22c
+     - 09c90ff
+     - ECO on run 20's layout, counter rebuilt, ready buffer moved
+     - +0.021 (ECO, sign-off; ports +0.126, flow)
+     - 0
+     - +0.020 (ECO, sign-off)
+     -
+     - 0
+     - 540 cells added and moved (0.33%)
+   * - 23
+     - e55ed24
+     - GDS, clock tree without a repeater distance
+     - +0.014 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 1
+     - 0
+     - 161,802 cells, 65.2%
+   * - 24
+     - 0c1f2a8
+     - ECO on run 23's layout
+     - +0.013 (ECO, flow; ports +0.089)
+     - 0
+     - +0.037 (ECO, flow)
+     -
+     - 0
+     - 503 cells added and moved (0.31%)
 
 Run 7 is a trial of the outline. From run 8 on, the committed floorplan is
 the freeze outline, and setup and hold are given after extraction: the flow's
@@ -258,6 +313,10 @@ run by the whole sign-off.
    * - eco_budgets.rst
      - the base of run 17 at the ECO budgets
    * - eco.rst
-     - the first ECO run, 18a to 19b
+     - the first ECO run, 18a to 19b, 22a to 22c, 24
+   * - clock_tree.rst
+     - 23
+   * - antenna.rst
+     - the antenna data of the hand-off LEF and the stricter antenna deck
    * - release.rst
-     - 20
+     - 20, 21, 25

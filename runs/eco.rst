@@ -8,9 +8,145 @@ and 3.3 ns (coefficient-out). It is a script on the base revision's routed
 database. The clock tree, the macros, the power grid and every other pin stay
 as they are.
 
-The ECO was first built on the layout of run 12, and then on the closed base
-layouts of runs 17 and 19. This record gives the final runs first, and then
-the first run, whose account of the stages still holds.
+The ECO was first built on the layout of run 12, then on the closed base
+layouts of runs 17 and 19, and for release 1.1 on run 20's base and on the
+base with the shorter clock tree (run 23). This record gives the newest runs
+first, and then the first run, whose account of the stages still holds.
+
+Setup miss worked at its cause
+------------------------------
+
+Release 1.0 left ``coef_out_ready`` 13.7 ps short of 3.3 ns at
+``unload_done`` (and 4 ps at ``fifo_count[3]``). The four earlier repairs
+(runs 18a to 19b) sized, buffered and moved cells and rebuilt the cone with
+the repair's own logic rebuild. Three causes that none of them touched were
+then worked on, each in the ECO's scripts or in the base:
+
+- The late input entered the counter's carry chain at its first gate.
+  ``unload_done`` and ``delivered[9]`` are the carry outputs of the
+  ``delivered`` counter's incrementer, which synthesis shared with the
+  handshake, so the ready input (after its buffers, 0.41 ns) passed an and3,
+  an and2 and four more and3 gates (1.61 ns in all). The ECO's repair stage
+  now first rebuilds that logic from the registers, so that the handshake
+  acts at the last gate (specification, section ECO provisions).
+- The buffer where ``coef_out_ready`` branches stayed beside the base's pin
+  on the east edge (x = 3267 um). The ready wire ran from the new north pin
+  east to it and back to the counter at x = 2335 um, 2.1 mm of detour that
+  every register steered by the ready input paid. The coefficient port path
+  report (``make port-paths``, specification section Port paths as built)
+  found it. The pin stage now moves that buffer to the middle of its loads.
+- The clock tree was 24 to 40 levels deep with a mean latency of 3.45 ns at
+  the slow corner, so each port path paid the 5% derates on a long unshared
+  part of it. The base's tree stage no longer bounds the repeater distance,
+  and the mean latency is 2.22 ns (run 23, record Clock tree depth). The
+  tree is frozen for the ECO, so this change was made in the base, with the
+  ECO's sign-off report as its reason, and the ECO was built again on it.
+
+.. list-table:: Attempts on the coefficient-out input (setup at the slow corner, ns)
+   :header-rows: 1
+
+   * - Run
+     - Base
+     - Change in the ECO
+     - Before repair
+     - After repair
+     - Limited by
+   * - 22a
+     - run 20
+     - counter rebuilt, ready taken from the port's own net
+     - -0.499
+     - -0.298 (flow)
+     - the two new gates on the port's net slowed every branch behind it
+       (``credits[2]``)
+   * - 22b
+     - run 20
+     - counter rebuilt, ready taken from the net after the input buffer
+     - -0.499
+     - +0.012 (flow)
+     - ``fifo_count[3]`` through the queue's pop, and the detour to the east
+       edge
+   * - 22c
+     - run 20
+     - as 22b, and the branching buffer moved to its loads
+     - -0.184
+     - +0.126 (flow); sign-off slack passes
+     - nothing at the ports; sign-off's electrical check failed on a fanout of
+       20 on the ``unload_start`` net that the rebuild used
+   * - 24
+     - run 23 (shorter tree)
+     - as 22c, with ``unload_start`` buffered for each four bits
+     - -0.019
+     - +0.089 (flow); sign-off slack, electrical and frozen pass
+     - the data enables of ``coef_out_data``
+
+Before repair is the layout after the pin stage, the worst coefficient-out
+input. The flow's figure is the ECO repair's own timing on wires extracted
+as sign-off extracts them. Runs 22a to 22c were made on run 20's base
+(``ECO_BASE_DB`` set to its final database), and run 24 with ``make eco`` at
+commit 0c1f2a8. On run 20's base the rebuild alone took the ready input from
+-0.013 ns (run 19a) to +0.012 ns, and moving the buffer to +0.126 ns. On the
+shorter tree the same ECO starts 0.165 ns better before its repair (-0.019
+against -0.184 ns), because the capture clocks of the port registers lie
+nearer the mean and the derated part of the tree is shorter.
+
+``signoff run signoff/join_engine_eco.toml --only slack,electrical,frozen``
+on run 22c's layout gave slack and frozen PASS (setup +0.021 ns, the base's
+own worst path, hold +0.020 ns) and electrical FAIL:
+
+::
+
+  FAIL  electrical   13 of 19 items passed
+        fail fanout/func/slow_1p08V_125C: 1 pins over; worst fanout50415/X 20 (at most 8)
+
+The rebuild had put the 20 ``unload_start`` loads of its gates on the
+nearest copy of that signal. Run 24 gives each four bits a buffer of their
+own, and on its layout the same command with ``clocks`` added gave:
+
+::
+
+  PASS  frozen       8 of 8 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        39 of 39 items passed
+
+.. list-table:: Run 24, ECO on the base of run 23 (flow, ns)
+   :header-rows: 1
+
+   * - Group
+     - Setup before
+     - Setup after
+     - Hold after
+     - Worst setup path after
+   * - ``coef_in`` inputs
+     - -0.181
+     - +0.145
+     - +0.079
+     - ``coef_in_valid`` to ``coef_in_ready`` register
+   * - ``coef_in`` outputs
+     - +0.815
+     - +0.679
+     - +0.497
+     - ``coef_in_ready`` register to ``coef_in_ready``
+   * - ``coef_out`` inputs
+     - -0.019
+     - +0.089
+     - +0.156
+     - ``coef_out_ready`` to a ``coef_out_data`` enable
+   * - ``coef_out`` outputs
+     - +0.640
+     - +0.664
+     - +0.255
+     - ``coef_out_data[162]`` register to its pin
+   * - Whole design
+     - -0.181
+     - +0.013
+     - +0.037
+     - the base's own worst path (lane 1)
+
+Run 24 added 86 cells (53 of them the rebuilt counter and its three
+buffers), removed the counter's 27 old gates, moved 417 cells and resized 20,
+so 503 cells were added or moved (0.31% of the base's 161,802, bound 8,090).
+No flop was added or moved. The release run (run 25, record Release run)
+rebuilt this ECO from a clean checkout and gives its whole sign-off.
 
 Runs on the closed base
 -----------------------
