@@ -183,3 +183,20 @@ eco-floorplan-check: $(ECO_FINAL_GDS)
 	CHECK_DEF=$(ECO_FINAL_DEF) CHECK_REVISION=eco $(CHECK_RUN) > $(ECO_CHECKS)/floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN|SKIP|INFO|CHECK)' $(ECO_CHECKS)/floorplan.log; \
 	  grep -q -E '^CHECK (PASS|OPEN)' $(ECO_CHECKS)/floorplan.log && [ $$status -eq 0 ]
+
+# ---------------------------------------------------------------- committed picture
+
+# Draw the ECO layout as the README's picture of the base is drawn (committed, made by this rule)
+.PHONY: eco-picture
+ECO_PICTURES := $(ECO_WORK)/pictures
+
+eco-picture: $(ECO_FINAL_GDS) scripts/layout_picture.tcl
+	@mkdir -p $(ECO_PICTURES)
+	rm -f $(ECO_PICTURES)/layout.png
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_DIR=$(ECO_PICTURES) \
+	  PICTURE_SOURCE="ECO 6_final.def, $(PICTURE_RUN)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -no_splash scripts/layout_picture.tcl > $(ECO_PICTURES)/layout_picture.log 2>&1 \
+	  || { tail -20 $(ECO_PICTURES)/layout_picture.log; exit 1; }
+	@test -s $(ECO_PICTURES)/layout.png || { echo "eco-picture: no layout picture was written"; exit 1; }
+	convert $(ECO_PICTURES)/layout.png -resize 600x -colors 64 PNG8:runs/layout_eco.png
+	@echo "eco-picture: wrote runs/layout_eco.png"

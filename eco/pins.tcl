@@ -102,35 +102,24 @@ foreach name $ports {
 puts "eco_pins: [llength $ports] pins moved to x [format %.2f [lindex [dict get $plan [lindex $ports 0]] 0]] to\
  [format %.2f [lindex [dict get $plan [lindex $ports end]] 0]] um on the north edge"
 
-# Move the buffer where an input's chain branches to the middle of its loads
+# Move an input's buffer to its new pin where no other cell of the chain stands before it
 # Left beside the old pin on the east edge, the branching buffer of coef_out_ready took its net 2.1 mm east
-# and back again, which cost every register that the ready input steers about 0.4 ns.
+# and back again, which cost every register that the ready input steers about 0.4 ns. At the pin it also
+# keeps the port's own net, and so its capacitance, short.
 set moved {}
 foreach name $ports {
   lassign [dict get $chains $name] chain end
-  if {$end eq "" || [[$block findBTerm $name] getIoType] ne "INPUT" ||
+  if {[llength $chain] > 0 || $end eq "" || [[$block findBTerm $name] getIoType] ne "INPUT" ||
       ![regexp $eco::buffer_pattern [[$end getMaster] getName]]} {
     continue
   }
-  set sum_x 0
-  set sum_y 0
-  set loads 0
-  foreach iterm [$end getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        lassign [[$load getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr loads
-      }
-    }
-  }
-  $end setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+  set box [[$block findBTerm $name] getBBox]
+  set master [$end getMaster]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {[[$block getCoreArea] yMax] - [$master getHeight]}]
+  $end setLocation [expr {round($x)}] [expr {round($y)}]
   lappend moved [$end getName]
-  puts "eco_pins: branching buffer [$end getName] of $name moved to the middle of its $loads loads"
+  puts "eco_pins: buffer [$end getName] of $name moved to its pin"
 }
 
 # Spread each chain between its new pin and the cell where it ends
