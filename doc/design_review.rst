@@ -13,7 +13,10 @@ then fixed. A second review, made the same way on the fixed plan, found cases
 the active mask, the synchronized reset assertion and the two-lane build)
 were reviewed the same way, by a reader who had only the requirements and
 the changed specification, and gave cases 15 to 28, and the closure of the
-base layout gave case 29. Any later change of the
+base layout gave case 29. The shorter clock tree, the ECO's rebuilt counter
+and moved ready buffer, and the antenna data of the hand-off LEF were
+reviewed the same way after their first runs and before the release run of
+release 1.1, and gave cases 30 to 36. Any later change of the
 architecture gets the same review before it is built, and its cases are
 added here.
 
@@ -274,6 +277,78 @@ added here.
        the spine, the drop with four-cut stacks (at most about 0.3%), the
        west-edge port registers and the ECO bus to hold.
      - Runs records, closure of the base revision
+   * - 30
+     - The ECO's frozen table no longer holds the logic, and keeps only the
+       TopMetal1 layers of the grid, so a trimmed Metal5 strap, a moved
+       macro or a rewired scan input of a counter flop would pass sign-off's
+       frozen check, and the rtl check leaves 3,299 compare points to random
+       simulation.
+     - Medium
+     - None needed: the ECO's own layout check holds every macro's place and
+       orientation, every supply wire and via from Metal1 to TopMetal1, the
+       clock net of every flop and the eight chains, and the scan shift
+       simulation of the ECO's netlist shifts through every chain. The
+       project's equivalence proof of the ECO netlist against the frozen RTL
+       is complete.
+     - ECO layout check, scan shift simulation and equivalence proof in
+       ``make signoff``
+   * - 31
+     - The shorter tree changes the insertion delay by 1.23 ns (slow),
+       0.72 ns (typical) and 0.45 ns (fast), so a chip tree balanced to
+       release 1.0's views is off by that much.
+     - Medium
+     - The integration notes give the new mean arrivals and say that a chip
+       balanced to release 1.0 must be balanced again. The Liberty views are
+       written again from the release run's layouts. Port budgets count from
+       the mean arrival at the port registers, whose spread sign-off holds
+       (0.095 ns).
+     - Release run, sign-off clocks check and ``make handoff``
+   * - 32
+     - The ECO record gave only the input slacks at first, and the
+       coefficient-out outputs run up to 930 um from their registers to the
+       north pins within 2.8 ns.
+     - Medium
+     - None needed: the ECO's repair times all four coefficient port groups
+       for setup and hold in every round (the ECO record gives them), and
+       the whole sign-off times every port in both modes at all three
+       corners.
+     - ECO record, release run's ECO sign-off
+   * - 33
+     - Moving the branching buffer of ``coef_out_ready`` to its loads left
+       the port's net 0.68 mm long with no buffer at the pin, 82 fF of pin
+       capacitance in the ECO's Liberty view against 15 fF in the base's.
+     - Medium
+     - Fixed: the pin stage puts that buffer at the new pin instead, so the
+       port's net stays short and the buffer drives the wire to its loads.
+     - Release run's ECO and its Liberty view
+   * - 34
+     - The rebuilt counter's select gate drives ten mux selects, over the
+       library's fanout limit of 8.
+     - Low
+     - None needed: the ECO's repair splits that net (the gate drives five
+       selects and a buffer), and sign-off's electrical check passes.
+     - Release run's ECO sign-off, electrical
+   * - 35
+     - 256 inputs with no antenna diode in the block already reach a
+       cumulative antenna ratio of up to 196.6 against 200, so nearly any
+       chip wire to them breaks the rule unless the chip adds a diode.
+     - Low
+     - None in this release: the LEF now gives each pin's areas, and the
+       integration notes tell the chip to place a diode at these pins. A
+       diode at every input inside the block is a change of the base's
+       layout, left for a later release.
+     - Read-back check of the LEF in ``make handoff``
+   * - 36
+     - A tree-wide skew of 0.188 ns cannot include the memories' clock pins
+       where the tree stage holds them well ahead of their capture registers
+       (0.03 to 0.51 ns on the shorter tree), so the figure hides the
+       memories' paths.
+     - Low
+     - None needed: the skew figure is sign-off's, taken over the registers,
+       and the memories' lead is a deliberate offset that the tree stage
+       reports for each macro. Setup and hold through the memories' pins are
+       timed in every mode and corner.
+     - Tree stage's memory report, release run's sign-off slack
 
 The testbench runs (``+test=NAME``) are described with the testbench. Every
 check in the last column has run. The twelve testbench runs pass, and the

@@ -285,6 +285,15 @@ default.
      -
      - 0
      - 503 cells added and moved (0.31%)
+   * - 26
+     - 8dbf523
+     - ECO on run 23's layout, ready buffer at the new pin
+     - +0.014 (ECO, sign-off; ports +0.100, flow)
+     - 0
+     - +0.037 (ECO, sign-off)
+     -
+     - 0
+     - 505 cells added and moved (0.31%)
 
 Run 7 is a trial of the outline. From run 8 on, the committed floorplan is
 the freeze outline, and setup and hold are given after extraction: the flow's
@@ -313,10 +322,10 @@ run by the whole sign-off.
    * - eco_budgets.rst
      - the base of run 17 at the ECO budgets
    * - eco.rst
-     - the first ECO run, 18a to 19b, 22a to 22c, 24
+     - the first ECO run, 18a to 19b, 22a to 22c, 24, 26
    * - clock_tree.rst
      - 23
    * - antenna.rst
      - the antenna data of the hand-off LEF and the stricter antenna deck
    * - release.rst
-     - 20, 21, 25
+     - 20, 21, 27

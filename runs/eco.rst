@@ -34,7 +34,11 @@ then worked on, each in the ECO's scripts or in the base:
   east to it and back to the counter at x = 2335 um, 2.1 mm of detour that
   every register steered by the ready input paid. The coefficient port path
   report (``make port-paths``, specification section Port paths as built)
-  found it. The pin stage now moves that buffer to the middle of its loads.
+  found it. The pin stage now moves that buffer next to the new pin, as
+  it does the first buffer of every other moved port (run 26). Runs 22c and
+  24 had moved it to the middle of its loads instead, which left the port's
+  own net 0.68 mm long and 82 fF of pin capacitance in the ECO's Liberty
+  view (design review, case 33).
 - The clock tree was 24 to 40 levels deep with a mean latency of 3.45 ns at
   the slow corner, so each port path paid the 5% derates on a long unshared
   part of it. The base's tree stage no longer bounds the repeater distance,
@@ -78,12 +82,18 @@ then worked on, each in the ECO's scripts or in the base:
      - -0.019
      - +0.089 (flow); sign-off slack, electrical and frozen pass
      - the data enables of ``coef_out_data``
+   * - 26
+     - run 23 (shorter tree)
+     - as 24, with the ready input's buffer at the new pin
+     - +0.011
+     - +0.100 (flow)
+     - ``fifo_count[3]`` through the queue's pop
 
 Before repair is the layout after the pin stage, the worst coefficient-out
 input. The flow's figure is the ECO repair's own timing on wires extracted
 as sign-off extracts them. Runs 22a to 22c were made on run 20's base
-(``ECO_BASE_DB`` set to its final database), and run 24 with ``make eco`` at
-commit 0c1f2a8. On run 20's base the rebuild alone took the ready input from
+(``ECO_BASE_DB`` set to its final database), run 24 with ``make eco`` at
+commit 0c1f2a8 and run 26 at commit 8dbf523. On run 20's base the rebuild alone took the ready input from
 -0.013 ns (run 19a) to +0.012 ns, and moving the buffer to +0.126 ns. On the
 shorter tree the same ECO starts 0.165 ns better before its repair (-0.019
 against -0.184 ns), because the capture clocks of the port registers lie
@@ -100,15 +110,19 @@ own worst path, hold +0.020 ns) and electrical FAIL:
 
 The rebuild had put the 20 ``unload_start`` loads of its gates on the
 nearest copy of that signal. Run 24 gives each four bits a buffer of their
-own, and on its layout the same command with ``clocks`` added gave:
+own, and on its layout the same command with ``clocks`` added gave the
+following (setup +0.014 ns and hold +0.037 ns, both on the base's own
+paths). The same command without ``clocks`` gave the same on run 26's
+layout.
 
 ::
 
   PASS  frozen       8 of 8 items passed
   PASS  electrical   19 of 19 items passed
   PASS  slack        39 of 39 items passed
+  PASS  clocks       13 of 13 items passed
 
-.. list-table:: Run 24, ECO on the base of run 23 (flow, ns)
+.. list-table:: Run 26, ECO on the base of run 23 (flow, ns)
    :header-rows: 1
 
    * - Group
@@ -119,33 +133,35 @@ own, and on its layout the same command with ``clocks`` added gave:
    * - ``coef_in`` inputs
      - -0.181
      - +0.145
-     - +0.079
+     - +0.082
      - ``coef_in_valid`` to ``coef_in_ready`` register
    * - ``coef_in`` outputs
      - +0.815
-     - +0.679
-     - +0.497
+     - +0.634
+     - +0.516
      - ``coef_in_ready`` register to ``coef_in_ready``
    * - ``coef_out`` inputs
-     - -0.019
-     - +0.089
-     - +0.156
-     - ``coef_out_ready`` to a ``coef_out_data`` enable
+     - +0.011
+     - +0.100
+     - +0.148
+     - ``coef_out_ready`` to ``fifo_count[3]``
    * - ``coef_out`` outputs
-     - +0.640
-     - +0.664
-     - +0.255
-     - ``coef_out_data[162]`` register to its pin
+     - +0.587
+     - +0.481
+     - +0.186
+     - ``coef_out_data[2]`` register to its pin
    * - Whole design
      - -0.181
      - +0.013
      - +0.037
      - the base's own worst path (lane 1)
 
-Run 24 added 86 cells (53 of them the rebuilt counter and its three
-buffers), removed the counter's 27 old gates, moved 417 cells and resized 20,
-so 503 cells were added or moved (0.31% of the base's 161,802, bound 8,090).
-No flop was added or moved. The release run (run 25, record Release run)
+Run 26 added 87 cells (53 of them the rebuilt counter and its three
+buffers), removed the counter's 27 old gates, moved 418 cells and resized
+16, so 505 cells were added or moved (0.31% of the base's 161,802, bound
+8,090). The ready input's pin capacitance in the ECO's slow Liberty view is
+21 fF (82 fF in run 24, 15 fF in the base).
+No flop was added or moved. The release run (run 27, record Release run)
 rebuilt this ECO from a clean checkout and gives its whole sign-off.
 
 Runs on the closed base
