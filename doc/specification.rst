@@ -1360,8 +1360,8 @@ gate: an and gate for ``unload_done`` and the select of a mux for each
 counter bit. ``unload_start`` reaches the counter through one buffer for
 each four bits, to keep the fanout limit of 8. The function is unchanged, and
 the equivalence proof of the ECO's netlist against the frozen RTL covers it.
-The ECO's pin stage also moves the buffer where ``coef_out_ready`` branches
-from the old east pin to the middle of its loads.
+The ECO's pin stage also moves the input buffer of ``coef_out_ready``, where
+that input branches, from the old east pin to the new one.
 
 The plan estimated about 1,000 added buffers for the 258 nets. The ECO of
 the release run adds 109 buffers and inverters and moves 525 cells by
