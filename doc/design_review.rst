@@ -329,8 +329,9 @@ added here.
        selects and a buffer), and sign-off's electrical check passes.
      - Release run's ECO sign-off, electrical
    * - 35
-     - 256 inputs with no antenna diode in the block already reach a
-       cumulative antenna ratio of up to 196.6 against 200, so nearly any
+     - The inputs with no antenna diode in the block already reach a
+       cumulative antenna ratio of up to 196.6 against 200 on run 20's
+       layout (199.4 over 262 such inputs in release 1.1), so nearly any
        chip wire to them breaks the rule unless the chip adds a diode.
      - Low
      - None in this release: the LEF now gives each pin's areas, and the

@@ -59,7 +59,8 @@ Each coefficient bus runs in one order: ``data[0]`` to ``data[255]``, then
 ``ready`` and ``valid``. Coefficient-in runs from west to east, and the base
 coefficient-out from south to north on the east edge and from west to east
 on the north edge. The LEF view gives every position; the figures above are
-read from the routed layouts of both revisions in the release run (run 20).
+read from the routed layouts of both revisions in the release run of
+release 1.1 (run 27).
 
 Port timing
 -----------
@@ -198,12 +199,13 @@ pitch of 200 um, with the pair centres at y = 104 + 200k um (k = 0 to 10),
 symmetric about the die's centre line, VDD 5 um below and VSS 5 um above
 each centre. Each strap must have a via array at every crossing with a
 TopMetal1 pin of its net. The drop check feeds each net at exactly these
-crossings (482 for VDD and 489 for VSS in the base revision).
+crossings (478 for VDD and 489 for VSS in the base revision).
 
 The block's static drop limit is 3% per rail, and its drop check feeds each
 net only at those crossings. The drop in the chip's grid above them is the
 chip's share. The block uses 0.119% (1.43 mV of 1.2 V) at the workload's
-107 mW in the base revision (run 20, the release run), so about 2.88% of the
+106 mW in the base revision (run 27, the release run of release 1.1), and
+0.121% in the ECO revision, so about 2.88% of the
 3% is left to the chip's grid above the crossings if the chip holds the
 whole path to the same 3%. A wider pitch, or a shift of the straps, needs a new drop check
 before the block can be used.
@@ -339,10 +341,11 @@ At these pins the chip must do the following:
   via ratio of 20 without a diode), with the kit's technology LEF for the
   router and the kit's KLayout antenna deck on the merged GDS.
 - Protect every input that has no diode in the block. Its own wiring
-  already reaches a cumulative ratio of up to 196.6 (``err_group[3]``, and
-  above 100 on 109 of the 256). At 0.1807 um2 of gate this leaves about
-  0.6 um2 of the chip's metal, a few microns of wire, before the chip's
-  driver joins the net. Place an ``sg13g2_antennanp`` beside each such pin
+  already reaches a cumulative ratio of up to 199.4 (``coef_in_data[7]``,
+  and above 100 on 111 of the 262 such inputs, in both revisions of
+  release 1.1). At 0.1807 um2 of gate this leaves about 0.1 um2 of the
+  chip's metal, well under a micron of wire, before the chip's driver joins
+  the net. Place an ``sg13g2_antennanp`` beside each such pin
   and join it on the pin's layer, or have the driver join the net on the
   pin's layer or below. Where neither is possible, break the long wire with
   a jump to a higher layer next to the pin, so that it joins the pin only

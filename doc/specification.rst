@@ -816,16 +816,15 @@ Port paths as built
 ^^^^^^^^^^^^^^^^^^^
 
 The tables below give the worst setup path of every coefficient port in the
-layouts of the release run (run 20, commit 18d3a70), each timed at its own
-revision's budgets at the slow corner, on wires extracted as sign-off
-extracts them. You get the base's figures with ``make port-paths``
-(``constraints/func.sdc``) and the ECO's with
-``make port-paths PORT_PATHS_REVISION=eco`` (``eco/func.sdc``). The figures
-below were taken on run 20's own databases, named with ``ECO_BASE_DB`` for
-the base and ``PORT_PATHS_DB`` for the ECO. The report,
-``port_paths_base.rpt`` or ``port_paths_eco.rpt`` in the ECO's reports
-folder, also lists every bit, every register that an input reaches, and
-the worst path of each port in full.
+layouts of release 1.1, each timed at its own revision's budgets at the slow
+corner, on wires extracted as sign-off extracts them. You get the base's
+figures with ``make port-paths`` (``constraints/func.sdc``) and the ECO's
+with ``make port-paths PORT_PATHS_REVISION=eco`` (``eco/func.sdc``). The
+figures below come from the layouts of runs 23 (base) and 26 (ECO), whose
+final DEF and GDS files are the same, byte for byte, as those of the release
+run. The report, ``port_paths_base.rpt`` or ``port_paths_eco.rpt`` in the
+ECO's reports folder, also lists every bit, every register that an input
+reaches, and the worst path of each port in full.
 
 Cells are counted between the pin and the register, as buffers and
 inverters plus logic gates. The distance is taken from the pin to the
@@ -834,7 +833,7 @@ and buffers is the delay of the nets, buffers and inverters, and logic that
 of the other gates. A bus row gives its worst bit, with the range over all
 bits in parentheses.
 
-.. list-table:: Base revision, run 20 (2.5 ns budgets)
+.. list-table:: Base revision (2.5 ns budgets)
    :header-rows: 1
 
    * - Port
@@ -849,110 +848,110 @@ bits in parentheses.
      - ``coef_in_ready``, band 1 west channel
      - 4 + 14
      - 2,568
-     - 2,653
-     - 0.461
-     - 1.874
-     - +0.517
-   * - ``coef_in_data[62]`` (all bits)
-     - ``stage_data[0][62]``, band 0 spine
-     - 2 + 0 (1 to 2 + 0)
-     - 80 (36 to 1,291)
-     - 80 (47 to 1,291)
-     - 0.744 (0.233 to 0.759)
+     - 2,664
+     - 0.623
+     - 1.916
+     - +0.418
+   * - ``coef_in_data[186]`` (all bits)
+     - ``stage_data[0][186]``, band 1 spine
+     - 1 + 0 (1 to 3 + 0)
+     - 856 (36 to 1,291)
+     - 856 (47 to 1,291)
+     - 0.533
      - 0
-     - +2.070 (to +2.545)
+     - +2.187 (to +2.751)
    * - ``coef_out_ready``
-     - ``delivered[9]``, north strip
-     - 1 + 7
-     - 1,621
-     - 1,662
-     - 0.287
-     - 1.938
-     - +0.550
+     - ``credits[3]``, north strip
+     - 6 + 6
+     - 1,398
+     - 1,573
+     - 1.082
+     - 1.082
+     - +0.793
    * - ``coef_in_ready``
      - ``coef_in_ready``, band 1 west channel
      - 2 + 0
      - 2,567
      - 2,567
-     - 1.161
+     - 1.266
      - 0
-     - +1.562
+     - +1.416
    * - ``coef_out_valid``
      - ``coef_out_valid``, north strip
      - 2 + 0
      - 1,076
      - 1,076
-     - 1.523
+     - 1.664
      - 0
-     - +1.366
+     - +1.268
+   * - ``coef_out_data[177]`` (all bits)
+     - ``coef_out_data[177]``, north strip
+     - 2 + 0 (1 to 3 + 0)
+     - 1,452 (914 to 1,486)
+     - 1,452 (914 to 1,486)
+     - 1.496
+     - 0
+     - +0.728 (to +2.239)
+
+.. list-table:: ECO revision (3.1 ns and 3.3 ns budgets)
+   :header-rows: 1
+
+   * - Port
+     - Register
+     - Cells
+     - Distance (um)
+     - Path (um)
+     - Wire and buffers (ns)
+     - Logic (ns)
+     - Slack (ns)
+   * - ``coef_in_valid``
+     - ``coef_in_ready``, band 1 west channel
+     - 6 + 14
+     - 2,568
+     - 2,683
+     - 0.529
+     - 1.676
+     - +0.145
+   * - ``coef_in_data[186]`` (all bits)
+     - ``stage_data[0][186]``, band 1 spine
+     - 1 + 0 (1 to 3 + 0)
+     - 856 (36 to 1,291)
+     - 856 (47 to 1,291)
+     - 0.532
+     - 0
+     - +1.592 (to +2.152)
+   * - ``coef_out_ready``
+     - ``fifo_count[3]``, north strip
+     - 8 + 6
+     - 507
+     - 1,256
+     - 0.824
+     - 1.236
+     - +0.100
+   * - ``coef_in_ready``
+     - ``coef_in_ready``, band 1 west channel
+     - 4 + 0
+     - 2,567
+     - 2,569
+     - 1.631
+     - 0
+     - +0.634
+   * - ``coef_out_valid``
+     - ``coef_out_valid``, north strip
+     - 2 + 0
+     - 755
+     - 755
+     - 0.987
+     - 0
+     - +0.724
    * - ``coef_out_data[2]`` (all bits)
      - ``coef_out_data[2]``, north strip
      - 2 + 0 (1 to 3 + 0)
-     - 1,216 (914 to 1,486)
-     - 1,216 (914 to 1,486)
-     - 1.735 (0.416 to 2.182)
+     - 907 (461 to 1,061)
+     - 907 (461 to 1,152)
+     - 1.173
      - 0
-     - +0.724 (to +2.245)
-
-.. list-table:: ECO revision, run 20 (3.1 ns and 3.3 ns budgets)
-   :header-rows: 1
-
-   * - Port
-     - Register
-     - Cells
-     - Distance (um)
-     - Path (um)
-     - Wire and buffers (ns)
-     - Logic (ns)
-     - Slack (ns)
-   * - ``coef_in_valid``
-     - ``coef_in_ready``, band 1 west channel
-     - 4 + 14
-     - 2,568
-     - 2,653
-     - 0.479
-     - 1.677
-     - +0.102
-   * - ``coef_in_data[62]`` (all bits)
-     - ``stage_data[0][62]``, band 0 spine
-     - 2 + 0 (1 to 2 + 0)
-     - 80 (36 to 1,291)
-     - 80 (47 to 1,291)
-     - 0.744 (0.233 to 0.759)
-     - 0
-     - +1.471 (to +1.946)
-   * - ``coef_out_ready``
-     - ``unload_done``, north strip
-     - 6 + 6
-     - 307
-     - 3,503
-     - 0.739
-     - 1.284
-     - -0.013
-   * - ``coef_in_ready``
-     - ``coef_in_ready``, band 1 west channel
-     - 2 + 0
-     - 2,567
-     - 2,567
-     - 1.160
-     - 0
-     - +0.957
-   * - ``coef_out_valid``
-     - ``coef_out_valid``, north strip
-     - 3 + 0
-     - 755
-     - 773
-     - 1.295
-     - 0
-     - +0.825
-   * - ``coef_out_data[37]`` (all bits)
-     - ``coef_out_data[37]``, north strip
-     - 2 + 0 (1 to 3 + 0)
-     - 918 (461 to 1,061)
-     - 919 (461 to 1,153)
-     - 1.147 (0.350 to 1.429)
-     - 0
-     - +0.510 (to +1.633)
+     - +0.481 (to +1.672)
 
 Two inputs reach more than one register. The worst slack of each group
 is given below.
@@ -968,57 +967,57 @@ is given below.
    * - ``coef_in_valid``
      - ``coef_in_ready``
      - 1
-     - +0.517
-     - +0.102
+     - +0.418
+     - +0.145
    * -
      - ``load_count``
      - 11
-     - +0.608
-     - +0.193
+     - +0.511
+     - +0.234
    * -
      - ``stage_lanes[0]``
      - 2
-     - +2.141
-     - +1.511
+     - +2.088
+     - +1.436
    * - ``coef_out_ready``
      - ``coef_out_data`` enables
      - 256
-     - +0.775
-     - +0.055
+     - +0.928
+     - +0.171
    * -
      - ``coef_out_valid``
      - 1
-     - +2.094
-     - +0.899
+     - +2.312
+     - +1.554
    * -
      - ``read_pointer``
      - 4
-     - +0.795
-     - +0.084
+     - +1.015
+     - +0.140
    * -
      - ``fifo_count``
      - 4
-     - +0.720
-     - -0.004
+     - +0.985
+     - +0.100
    * -
      - ``credits``
      - 4
-     - +0.632
-     - +0.058
+     - +0.793
+     - +0.252
    * -
      - ``delivered``
      - 10
-     - +0.550
-     - +0.010
+     - +0.793
+     - +0.848
    * -
      - ``unload_done``
      - 1
-     - +0.663
-     - -0.013
+     - +0.902
+     - +1.641
 
 The coefficient-out data and valid paths keep to the table above. They are
 buffer chains no longer than its farthest pin. Their flops take up to
-1.39 ns (base) and 1.16 ns (ECO) from clock to output instead of 0.37 ns,
+1.26 ns (base) and 0.95 ns (ECO) from clock to output instead of 0.37 ns,
 because each flop drives the first stretch of its wire itself. The other
 paths go beyond the table, and their causes follow.
 
@@ -1027,61 +1026,43 @@ paths go beyond the table, and their causes follow.
 ``coef_in_valid && coef_in_ready`` to ``load_count``. The valid input
 therefore reaches the ready register through the carry of the 11-bit
 counter, which synthesis builds as a chain of 14 gates, most of them nand
-and nor gates.
-The RTL is frozen, so the depth stands. The ready register, the 11 count
-registers and the two first-stage lane flags are placed together in band 1's
-west channel, near (296, 807) um and next to the sequencer, 2.57 mm from their
-pins. The sequencer reads the count (``load_finished`` and the status
-register) and drives ``load_enable`` and ``load_restart``, and nothing holds
-the registers near the pins. Both revisions meet their budgets, so the path
-stands for this release. A base placement change can shorten it: a region
-at the south end of the spine beside the coefficient-in pins, as the
-coefficient-out port registers have in the north strip, would hold these 14
-registers. It moves about 2.3 mm of wire onto register paths to and from the
-sequencer, which have a whole cycle and a few gates (about 1.3 ns at
-0.55 ns/mm). It would remove most of the 0.46 to 0.48 ns of wire and
-buffers from the valid input, which raises its slack by about 0.4 ns, and
-about 0.9 ns of the 1.16 ns from the ready output, before any change in the
-register's clock arrival. Take this change only when the base is rebuilt for
-another reason, because the base must then be signed off again and the ECO
-built on it.
+and nor gates. The RTL is frozen, so the depth stands. The ready register,
+the 11 count registers and the two first-stage lane flags are placed
+together in band 1's west channel, near (296, 807) um and next to the
+sequencer, 2.57 mm from their pins. The sequencer reads the count
+(``load_finished`` and the status register) and drives ``load_enable`` and
+``load_restart``, and nothing holds the registers near the pins. Both
+revisions meet their budgets (the ECO after its repair, by 0.145 ns), so the
+path stands. A region at the south end of the spine beside the
+coefficient-in pins would hold these 14 registers. It would move about
+2.3 mm of wire onto register paths to and from the sequencer, which have a
+whole cycle and a few gates (about 1.3 ns at 0.55 ns/mm), and remove most of
+the 0.5 to 0.6 ns of wire and buffers from the valid input and about 1.1 ns
+of the ready output's 1.3 to 1.6 ns. That change of the base is left for a
+release that rebuilds the base for another reason, because it needs the
+base signed off again and the ECO built on it.
 
-``coef_in_data``. Each bit has one buffer before its first-stage register,
-but 224 of the 256 registers stand more than 0.30 mm from their pins, up to
-1.29 mm. The first stage feeds only the second, which feeds lane 0 and the
-third stage, so the placer spreads both stages over the spine and channels
-of band 0 towards lane 0's slices in bands 0 and 1. The paths meet the ECO
-budget by 1.47 ns or more, so they stand. A region could hold the first
-stage beside the pins, but the gain is not needed.
+``coef_in_data``. Each bit has one to three buffers before its first-stage
+register, and most of the 256 registers stand more than 0.30 mm from their
+pins, up to 1.29 mm. The first stage feeds only the second, which feeds lane
+0 and the third stage, so the placer spreads both stages over the spine and
+channels of bands 0 and 1 towards lane 0's slices. The paths meet the ECO
+budget by 1.59 ns or more, so they stand.
 
-``coef_out_ready`` in the base. The worst path goes through seven gates to
-the ``delivered`` counter, which ``coef_out_valid && coef_out_ready``
-enables. Synthesis builds the counter's increment and the ``&delivered``
-term of ``unload_done`` as one chain of and gates, and the ready input
-enters at its head. That takes 1.94 ns, where the table allows about 0.7 ns
-for the steering. The counter stands at the west end of the port register
-region, 1.62 mm from the east pin, against 1.44 mm in the table. The region
-serves the east pins of the base and the north pins of the ECO, so moving
-the counter east would cost the ECO what it gains the base. The path meets
-by 0.550 ns and stands.
+``coef_out_ready`` in the base. The ready input steers the 256 output
+register enables, the queue's pop (``read_pointer``, ``fifo_count``,
+``credits``) and the ``delivered`` counter, so its paths pass up to six
+gates, where the table allows about 0.7 ns for the steering. The worst path
+ends at the read scheduler's credit counter, 1.40 mm from the east pin, and
+meets 2.5 ns by 0.793 ns, so it stands.
 
-``coef_out_ready`` in the ECO. The same chain of six and gates, resized by
-the ECO, reaches ``unload_done``, whose clock arrives 0.44 ns before the
-reference that the budget counts from. The register is 307 um from the pin, but the
-path is 3.5 mm long. The ECO moved the pin, and its repair added two
-inverters on the new wire and enlarged the port's input buffer
-(``input20651``), but left that buffer where the base placed it, beside the
-old pin on the east edge (x = 3267 um). The ready wire therefore runs from
-the new pin at x = 1649 um east to that buffer and back west to the chain's
-first gate at x = 2335 um.
-This detour is why ``coef_out_ready`` misses by 0.013 ns at ``unload_done``
-and by 0.004 ns at ``fifo_count[3]``, the two endpoints that sign-off
-reports, and why its 256 data enables keep only 0.055 ns. Moving that one
-buffer beside the chain's first gate is within the ECO's rules and takes
-about 2.1 mm off the path. The base's path of 1.66 mm spends 0.29 ns in
-wire and buffers against 0.74 ns here, so the move should recover about
-0.4 ns. It has not been run. A base placement change cannot help, because
-in the base the buffer belongs at the east pin.
+``coef_out_ready`` in the ECO. The ECO rebuilds the ``delivered`` counter's
+next-state logic (section ECO provisions), so ``unload_done`` is one gate
+from the ready input and keeps 1.641 ns. The ready input's buffer now stands
+at the new pin (in release 1.0 it stayed beside the old east pin, and the
+wire ran 2.1 mm east and back). The worst path goes through the queue's pop
+to ``fifo_count[3]``, 507 um from the pin, and meets 3.3 ns by 0.100 ns
+after the ECO's repair.
 
 Cell and area estimate
 ----------------------
@@ -1364,10 +1345,11 @@ The ECO's pin stage also moves the input buffer of ``coef_out_ready``, where
 that input branches, from the old east pin to the new one.
 
 The plan estimated about 1,000 added buffers for the 258 nets. The ECO of
-the release run adds 109 buffers and inverters and moves 525 cells by
-sign-off's count (0.39% of the base's standard cells), because most of the
-port buffers only had to move to the new pins. Integration notes, section ECO, gives
-the pins of both revisions.
+release 1.1 (run 27) adds 87 cells, 53 of them the rebuilt counter and its
+buffers, removes the counter's 27 old gates and moves 422 cells by
+sign-off's count (509 added and moved, 0.31% of the base's standard cells),
+because most of the port buffers only had to move to the new pins.
+Integration notes, section ECO, gives the pins of both revisions.
 
 Status
 ------

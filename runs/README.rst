@@ -294,6 +294,16 @@ default.
      -
      - 0
      - 505 cells added and moved (0.31%)
+   * - 27
+     - f83b5e7
+     - Release 1.1: ``make signoff`` from a clean checkout and an empty
+       build folder, both revisions and the hand-off views
+     - base +0.014, ECO +0.014 (sign-off)
+     - base 0, ECO 0
+     - base +0.037, ECO +0.037 (sign-off)
+     - 1
+     - 0
+     - 2.379 mm2 of cells, 65.2%; ECO 509 cells added and moved
 
 Run 7 is a trial of the outline. From run 8 on, the committed floorplan is
 the freeze outline, and setup and hold are given after extraction: the flow's

@@ -54,7 +54,7 @@ must:
 
    * - Figure
      - Release run's LEF
-     - This branch
+     - With the antenna check
    * - Inputs with a gate area
      - 396 of 400
      - 400 of 400 (4 of them 0)

@@ -259,13 +259,12 @@ Not run and open
   reciprocal to its scale multiplier. The repair of the tree stage no longer
   closes setup on placement parasitics (-0.280 ns, 81 endpoints on the same
   multiplier), and the routed repair closes it.
-- The whole sign-off was not run on this layout, so DRC, LVS, the drop, the
-  layout check and the frozen and record checks are unchecked. The
-  project's own scan shift and reset simulations and the equivalence proof
-  were not run either.
-- The ECO revision was not rebuilt on this base. Its frozen tree comparison
-  and the counts of the specification (163,503 base cells and the 8,175-cell
-  bound) describe run 20's tree. At 161,802 cells the bound would be 8,090.
+- This run itself had only the slack, electrical, clocks and power checks
+  of sign-off. The release run of release 1.1 (run 27, record Release runs)
+  then rebuilt the same layout from a clean checkout, byte for byte in its
+  DEF, and ran the whole sign-off (SIGNOFF PASS), the project's checks and
+  the equivalence proof on it. The ECO was built on this base in runs 24,
+  26 and 27, and the ECO's bound became 8,090 cells (5% of 161,802).
 - The inverter-only tree of the trials was 0.18 ns shorter still, with
   2,990 cells and 395 mm of estimated wire, and it was not taken to a full
   run. With the router's default activity its tree cells drew 42.0 mW against

@@ -53,7 +53,8 @@ taken from the pin to the register's cell.
      - 1,207
 
 Coefficient-in misses its ECO budget as placed. The ``coef_in_ready``
-register stands in the west strip, 2.5 mm from the pins under the spine,
+register stands in band 1's west channel, next to the west strip, 2.57 mm
+from the pins under the spine,
 and ``coef_in_valid`` reaches it through fourteen gates, most of them a
 chain of nand and nor gates.
 The base's 2.5 ns budget leaves room for that, and 3.1 ns does not. The

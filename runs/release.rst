@@ -1,15 +1,222 @@
-Release run
-===========
+Release runs
+============
 
-Run 20 is ``make signoff`` from a clean checkout of commit 18d3a70 into an
-empty build folder, at eight threads for the base flow and four for the ECO.
-It rebuilt the base revision from synthesis to GDS, ran its whole sign-off
-and the project's checks on it, built the ECO revision on that database, and
-ran the ECO's whole sign-off and its own checks. It took about 75 minutes.
-Both sign-offs recorded their figures in ``runs/signoff.csv``.
+A release run is ``make signoff`` from a clean checkout into an empty build
+folder, at eight threads for the base flow and four for the ECO stages. It
+rebuilds the base revision from synthesis to GDS, runs its whole sign-off and
+the project's checks on it, builds the ECO revision on that database, runs
+the ECO's whole sign-off and its own checks, and (from commit 0b24983 on)
+builds and reads back the hand-off views of both revisions. Both sign-offs
+record their figures in ``runs/signoff.csv``. A release is named by the
+commit that its run was made from.
+
+Release 1.1 (run 27)
+--------------------
+
+Run 27 is ``make signoff`` from a clean checkout of commit f83b5e7 into an
+empty build folder linked outside the checkout, with the locked limits beside
+it, on this 15-core machine. It took 1 hour 42 minutes: about 11 minutes for
+the base flow, 24 for its sign-off, 8 for the ECO stage and 52 for the ECO
+sign-off with its fault run, and the rest for the project's checks and the
+hand-off views. It is the first release run with the shorter clock tree, the
+ECO's rebuilt counter and ready buffer (ECO record, section Setup miss worked
+at its cause) and the antenna data of the hand-off LEF. The final DEF of each
+revision is the same, byte for byte, as that of runs 23 and 26.
 
 Base revision
--------------
+^^^^^^^^^^^^^
+
+::
+
+  PASS  lock         2 of 2 items passed
+  PASS  slack        39 of 39 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  clocks       13 of 13 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  rtl          7 of 7 items passed
+        note: not a full proof: 3286 of 56207 compare points rest on 20000 random cycles
+  PASS  goals        4 of 4 items passed
+  figures: bench_join_cycles=6799 die_area_um2=7.3129e+06 cell_area_um2=2.3789e+06
+    power_mw=105.98 setup_slack_ns=0.014365 hold_slack_ns=0.037316
+  SIGNOFF PASS join_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's checks passed on the same layout: the layout check
+(utilization 65.2%, 24 macros facing their channels, halos clear, 708 pins
+on their sides, 163,583 signal nets routed, 8 chains of 2,048 and 2,049
+flops), the slack check (setup +0.013 ns, hold +0.037 ns, 1 ps and 0 ps from
+sign-off's), and the scan shift and reset simulations, each with its fault
+run caught. The global route overflows by 1 track on Metal2 in the west
+strip, at column A's halo beside band 2's bottom macro row.
+
+.. list-table:: Base, worst paths of each mode and corner (sign-off, ns)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, slow
+     - +0.014, lane 1's reciprocal ``r_re`` to its scale multiplier
+     - +0.139, lane 0's correlator sum to its correlation macro's data input
+   * - func, typical
+     - +0.582, ``s_axi_phase`` to ``axi_phase_q``
+     - +0.079, lane 0's correlator sum to its correlation macro's data input
+   * - func, fast
+     - +0.756, ``s_axi_phase`` to ``axi_phase_q``
+     - +0.037, as at typical
+   * - shift, slow
+     - +15.983, ``rst_n`` to the read scheduler's credit counter
+     - +0.139, as in func
+   * - shift, typical
+     - +17.514, as at slow
+     - +0.079, as in func
+   * - shift, fast
+     - +18.398, as at slow
+     - +0.037, as in func
+
+The shift setup figures are the slack check's items, each with its worst
+path. Sign-off's own figures for shift setup (``runs/signoff.csv``) read
+14.596, 16.598 and 17.635 ns.
+
+ECO revision
+^^^^^^^^^^^^
+
+The ECO stage rebuilt run 26's result exactly: 258 pins moved, the
+``delivered`` counter rebuilt (53 cells added, its 27 old gates removed),
+87 cells added in all, 418 moved and 16 resized, so 505 cells were added or
+moved (0.31% of the base's 161,802 standard cells, bound 8,090), and 878
+nets were routed again.
+
+::
+
+  PASS  lock         1 of 1 items passed
+  PASS  frozen       8 of 8 items passed
+        note: pins: frozen.except allows 258 changes
+  PASS  slack        39 of 39 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  clocks       13 of 13 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          7 of 7 items passed
+        note: not a full proof: 3242 of 56207 compare points rest on 20000 random cycles
+  PASS  goals        5 of 5 items passed
+  PASS  faults       1 of 1 items passed
+  figures: power_mw=105.91 setup_slack_ns=0.014365 hold_slack_ns=0.037303 eco_cells_changed=509
+  SIGNOFF PASS join_engine_eco: 31 passed; not applicable: rebuilt, levels, record
+
+Sign-off's frozen figures count 87 cells added, 422 moved, 16 resized and 27
+removed, and 904 nets routed again; its goal on ``cells_added +
+cells_moved`` reads 509 against 8,090. The ECO's own count gives 418 moved,
+since sign-off also counts as moved a few cells that the repair resized and
+placed again. The frozen check found the ports, the clock tree, every pin
+but the 258 moved ones, the pin order, the outline and the TopMetal1 grid
+unchanged. The planted fault, the base budgets put back into the ECO's
+constraints, failed the sdc check as it must. The drop is 0.121% and the
+mean clock arrival 2.22 ns, as in the base.
+
+.. list-table:: ECO, worst paths of each mode and corner (sign-off, ns)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, slow
+     - +0.014, the base's own path (lane 1's reciprocal to its scale
+       multiplier)
+     - +0.139, as in the base
+   * - func, typical
+     - +0.583, ``s_axi_phase`` to ``axi_phase_q``
+     - +0.079, as in the base
+   * - func, fast
+     - +0.757, ``s_axi_phase`` to ``axi_phase_q``
+     - +0.037, as in the base
+   * - shift, slow
+     - +16.117, ``rst_n`` to ``fifo_count[3]``
+     - +0.139, as in the base
+   * - shift, typical
+     - +17.600, ``rst_n`` to a ``coef_out_data`` register
+     - +0.079, as in the base
+   * - shift, fast
+     - +18.439, ``rst_n`` to ``fifo_count[3]``
+     - +0.037, as in the base
+
+No coefficient port path is the worst of any mode and corner. The ECO's
+coefficient ports, timed by the ECO's repair on the same layout, keep
++0.145 ns (coefficient-in inputs), +0.634 ns (its output), +0.100 ns
+(``coef_out_ready``) and +0.481 ns (coefficient-out outputs) at the slow
+corner (ECO record, run 26).
+
+The ECO's own checks passed on its layout: macros in place and orientation,
+the 108,006 wire and via statements of the supply nets unchanged, 16,389
+flops on their clock nets with no flop added, the eight chains whole, the
+258 pins in bus order on the north edge (and the check failed on the
+swapped-pin input, as it must), the floorplan targets with the ECO's pin
+sides (utilization 65.3%, 163,643 signal nets routed), the scan shift and
+reset simulations, the equivalence proof of the final netlist against the
+frozen RTL, and the clock-tree comparison: 2,842 cells, none changed
+(``runs/eco_clock_tree.txt``, written again by the run).
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+``make handoff``, the last step of the run, built the views of both
+revisions from the run's layouts and read them back: 24 checks for each revision, among them the
+antenna data on every signal pin of both LEFs (400 inputs with a gate area,
+four of them 0 on unused address bits, and 442 pins with a diffusion area),
+and the fault run failed on a LEF without the antenna data of ``clk``, as it
+must. After the run, ``make equivalence`` in the same checkout proved the
+base's final netlist equal to the RTL.
+
+Layout pictures
+^^^^^^^^^^^^^^^
+
+``runs/layout.png`` (base), ``runs/layout_eco.png`` (ECO) and
+``runs/congestion.png`` (the base's global route) were drawn from run 27's
+final databases with ``make picture eco-picture`` in the release checkout
+after the run.
+
+Not run: the kit's extra DRC rules (left out of every run of this size).
+The stricter antenna deck runs outside this target (record Antenna data at
+the block's edge).
+
+
+Release check of commit 786766f (run 21)
+----------------------------------------
+
+``make signoff`` was run once more from a clean checkout of commit 786766f
+(release 1.0's record), into an empty build folder linked outside the
+checkout and with the locked limits beside it, on a 15-core machine. It took
+2 hours 57 minutes, of which the ECO's sign-off with its fault run took
+about an hour and a half.
+
+- Base revision: SIGNOFF PASS at ``join_engine``, 29 checks passed with the
+  lock included. Setup +0.021 ns, hold +0.022 ns, power 107.06 mW, the same
+  figures as run 20. The layout, slack, scan shift and reset checks passed.
+- ECO revision: SIGNOFF OPEN at ``join_engine_eco``, 30 passed, open: slack.
+  Setup -0.013653 ns on ``coef_out_ready`` to ``u_coefficient_out.unload_done``
+  (then listed in ``signoff/pending``), hold +0.020 ns, frozen 9 of 9, the
+  fault caught, ``eco_cells_changed`` 634. The ECO's own checks passed, its
+  pin-order fault failed as it must, equivalence was proved, and the
+  clock-tree comparison found 3,919 cells unchanged.
+- ``runs/signoff.csv`` and ``runs/eco_clock_tree.txt`` were written again
+  with no change.
+
+This was the first whole run of the ECO's configuration with the frozen
+table that release 1.0's record describes, so its verdict, SIGNOFF OPEN,
+replaces the FAIL of run 20 as the last whole verdict of release 1.0's ECO.
+
+Release 1.0 (run 20)
+--------------------
+
+Run 20 is ``make signoff`` from a clean checkout of commit 18d3a70, made on
+a 15-core machine. It took 91.5 minutes. The lock check had nothing to
+compare, since no locked limits stood beside that checkout.
+
+Base revision
+^^^^^^^^^^^^^
 
 ::
 
@@ -59,7 +266,7 @@ static drop is 0.119% (1.43 mV).
      - +0.022, as in func
 
 ECO revision
-------------
+^^^^^^^^^^^^
 
 The ECO stage rebuilt run 19a's result exactly: 258 pins moved, 109 buffers
 and inverters added, 422 cells moved and 255 resized, 531 added and moved
@@ -105,7 +312,7 @@ unchanged, ``runs/eco_clock_tree.txt``), the equivalence proof of the final
 netlist with the frozen RTL, and the scan shift and reset simulations.
 
 Frozen check after the configuration change
--------------------------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 On the same build, with the frozen table of commit e07c089 (logic in place
 of the exact netlist),
@@ -118,16 +325,14 @@ of the exact netlist),
         fail setup/func/slow_1p08V_125C: -0.013653 ns ... [open: listed in signoff/pending]
   SIGNOFF PARTIAL join_engine_eco (not signed off): 1 passed; open: slack
 
-A whole run of the ECO sign-off with that table was not made, so the ECO
-revision's last whole verdict is the SIGNOFF FAIL above. With the frozen
-table corrected and the setup miss listed, the expected verdict of a new
-whole run is SIGNOFF OPEN, not PASS.
+Run 20 made no whole run of the ECO sign-off with that table. Run 21 did,
+and ended SIGNOFF OPEN (above).
 
 Not run: the kit's extra DRC rules (left out of every run of this size) and
 the stricter antenna deck of the closing notes.
 
 Hand-off views
---------------
+^^^^^^^^^^^^^^
 
 ``make handoff`` on the same build (commit e07c089, which changes no layout
 input) built the views of both revisions in 4.6 minutes, redoing no stage of
