@@ -23,7 +23,7 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v: $(FINAL_GDS)
 # Time the coefficient ports of the base layout at the ECO budgets
 eco-budgets: $(ECO_REPORTS)/port_timing.rpt
 
-$(ECO_REPORTS)/port_timing.rpt: $(ECO_BASE_DB) eco/port_timing.tcl eco/pin_plan.tcl $(ECO_SDC) constraints/func.sdc
+$(ECO_REPORTS)/port_timing.rpt: $(ECO_BASE_DB) eco/port_timing.tcl eco/port_geometry.tcl eco/pin_plan.tcl $(ECO_SDC) constraints/func.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/port_timing.tcl RUN_LOG_NAME_STEM=port_timing \
 	  ECO_INPUT_DB=$(ECO_BASE_DB) PORT_TIMING_REPORT=$@ > /dev/null
 	@sed -n '1,/^$$/p' $@
@@ -47,7 +47,7 @@ port-paths: $(PORT_PATHS_REPORT)
 # The ECO's GDS step writes its final database
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds ;
 
-$(PORT_PATHS_REPORT): $(PORT_PATHS_DB) $(PORT_PATHS_SDC) eco/port_paths.tcl constraints/func.sdc flow/floorplan.tcl
+$(PORT_PATHS_REPORT): $(PORT_PATHS_DB) $(PORT_PATHS_SDC) eco/port_paths.tcl eco/port_geometry.tcl constraints/func.sdc flow/floorplan.tcl
 	@[ -n "$(PORT_PATHS_DB)" ] && [ -n "$(PORT_PATHS_SDC)" ] \
 	  || { echo "port-paths: revision $(PORT_PATHS_REVISION) is neither base nor eco"; exit 1; }
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/port_paths.tcl RUN_LOG_NAME_STEM=port_paths_$(PORT_PATHS_REVISION) \

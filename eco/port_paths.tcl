@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(PORT_PATHS_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join $::env(EXTRACTION_DIR) extraction.tcl]
+source [file join $::env(ECO_DIR) port_geometry.tcl]
 source [file join $::env(FLOW_DIR) floorplan.tcl]
 set regions [lrange [plan::regions] 1 end]
 
@@ -24,18 +25,6 @@ puts "port_paths: timed $::env(PORT_PATHS_DB) with $::env(PORT_PATHS_SDC)"
 set period [get_property [get_clocks clk] period]
 set budgets [dict create coef_in_ $::coefficient_in_budget coef_out_ $::coefficient_out_budget]
 
-# Give the centre of a port's pin or a cell in microns
-proc location {pin} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  if {[get_property $pin is_port]} {
-    set box [[$block findBTerm [get_full_name $pin]] getBBox]
-  } else {
-    set box [[$block findInst [get_full_name [get_property $pin instance]]] getBBox]
-  }
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
 # Find the database net on a port's pin or a cell's pin
 proc db_net {pin} {
   set block [ord::get_db_block]
@@ -44,10 +33,6 @@ proc db_net {pin} {
   }
   set inst [$block findInst [get_full_name [get_property $pin instance]]]
   return [[$inst findITerm [get_property $pin name]] getNet]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
 # Name the floorplan region that holds a point, the narrowest first
@@ -98,7 +83,7 @@ proc path_facts {path port budget} {
         }
       } else {
         dict set facts wire_ns [expr {[dict get $facts wire_ns] + $delay}]
-        dict set facts hops [expr {[dict get $facts hops] + [distance [location $last_pin] [location $pin]]}]
+        dict set facts hops [expr {[dict get $facts hops] + [distance [pin_location $last_pin] [pin_location $pin]]}]
         set net [db_net $last_pin]
         if {$net eq "NULL" || [$net getWire] eq "NULL"} {
           dict incr facts unrouted
@@ -131,8 +116,8 @@ proc path_facts {path port budget} {
   set datapath [expr {[dict get $facts wire_ns] + [dict get $facts buffer_ns] + [dict get $facts logic_ns]}]
   set slack [get_property $path slack]
   dict set facts register [get_full_name [get_property $register instance]]
-  dict set facts place [location $register]
-  dict set facts distance [distance [location $start] [location $end]]
+  dict set facts place [pin_location $register]
+  dict set facts distance [distance [pin_location $start] [pin_location $end]]
   dict set facts slack $slack
   dict set facts datapath $datapath
   dict set facts flop $flop
@@ -191,8 +176,8 @@ foreach {direction names} [list from $inputs to $outputs] {
         set ends {}
         foreach path $paths {
           lappend ends [list [register_of $path $direction] [get_property $path slack] \
-            [dict get [path_facts $path $port $budget] logic] [distance [location $port] \
-            [location [get_property $path [expr {$direction eq "from" ? "endpoint" : "startpoint"}]]]]]
+            [dict get [path_facts $path $port $budget] logic] [distance [pin_location $port] \
+            [pin_location [get_property $path [expr {$direction eq "from" ? "endpoint" : "startpoint"}]]]]]
         }
         dict set fanouts $port_name $ends
       }

@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join $::env(EXTRACTION_DIR) extraction.tcl]
+source [file join $::env(ECO_DIR) port_geometry.tcl]
 source [file join $::env(ECO_DIR) pin_plan.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,22 +28,6 @@ proc worst_path {direction ports check corner} {
   return [lindex $paths 0]
 }
 
-# Give the location of a path end, a port's pin or a register's cell, in microns
-proc end_location {pin} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  if {[get_property $pin is_port]} {
-    set box [[$block findBTerm [get_full_name $pin]] getBBox]
-  } else {
-    set box [[$block findInst [get_full_name [get_property $pin instance]]] getBBox]
-  }
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
 set groups [list \
   "coef_in inputs" from [get_ports -filter "direction == input" coef_in_*] \
   "coef_in outputs" to [get_ports -filter "direction == output" coef_in_*] \
@@ -61,7 +46,7 @@ foreach {label direction ports} $groups {
     set path [worst_path $direction $ports $check $corner]
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
-    set length [distance [end_location $start] [end_location $end]]
+    set length [distance [pin_location $start] [pin_location $end]]
     set slack [get_property $path slack]
     puts $stream [format "%-17s %-6s %-6s %8.3f  %-45s %-45s %9.1f" $label [expr {$check eq "max" ? "setup" : "hold"}] \
       $corner $slack [get_full_name $start] [get_full_name $end] $length]
@@ -87,8 +72,8 @@ foreach name [pin_plan::ports] {
     set path [worst_path to $port max slow]
     set register [get_property $path startpoint]
   }
-  set base [distance [end_location $port] [end_location $register]]
-  set eco [distance [dict get $plan $name] [end_location $register]]
+  set base [distance [pin_location $port] [pin_location $register]]
+  set eco [distance [dict get $plan $name] [pin_location $register]]
   set slack [get_property $path slack]
   set estimate [expr {$slack - $wire_ns_per_um * ($eco - $base)}]
   lappend estimates [list $name [get_full_name $register] $base $eco $slack $estimate]
