@@ -360,8 +360,9 @@ At these pins the chip must do the following:
   that copy and runs it on one revision's GDS (``REVISION=base`` or
   ``eco``). It takes about 40 minutes on one core and 7 GB.
 
-The stricter deck found no violation in either revision's GDS (run 20's
-layouts, in the run record Antenna data at the block's edge). Not checked: the nets across
+The stricter deck found no violation in either revision's GDS of release
+1.1 (run 27's layouts) or of release 1.0 (run 20's), as the run record
+Antenna data at the block's edge gives. Not checked: the nets across
 the block's edge, because no chip layout exists here, and any chip-level
 antenna check with the LEF view. The partial areas and ratios that the
 abstract writer gives were compared with the routed wiring on three pins of

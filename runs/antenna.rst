@@ -1,6 +1,44 @@
 Antenna data at the block's edge
 ================================
 
+Release 1.1
+-----------
+
+``make antenna-strict REVISION=base`` and ``REVISION=eco``, with
+``HANDOFF_BASE_GDS`` and ``HANDOFF_ECO_GDS`` pointed at the final GDS files
+of release run 27 (commit f83b5e7), ran the stricter copy of the kit's deck
+side by side, each on one core, after that run. Neither found a violation.
+Run 27's ``make handoff`` read back both revisions' LEF views with the
+antenna check (400 inputs with a gate area, 442 pins with a diffusion area,
+none without the area of its direction) and its fault run failed as it
+must.
+
+.. list-table:: Strict deck on release 1.1's GDS
+   :header-rows: 1
+
+   * - Revision
+     - GDS (sha256)
+     - Wall time
+     - Violations
+     - Ratios above the limit
+   * - Base
+     - b03f964a4c78
+     - 43.9 min
+     - 0
+     - none
+   * - ECO
+     - 61515d289288
+     - 42.9 min
+     - 0
+     - none
+
+In release 1.1's LEF the inputs without a diode in the block (262 of them)
+reach a cumulative ratio of up to 199.4 (``coef_in_data[7]``), and 111 are
+above 100, so the integration notes ask the chip to protect them.
+
+Release 1.0's layouts
+---------------------
+
 These runs were made on the layouts of run 20, the release run, built from
 commit 18d3a70. No layout was rebuilt: the hand-off variables
 (``HANDOFF_BASE_ODB``, ``HANDOFF_BASE_DEF``, ``HANDOFF_BASE_NETLIST``,
@@ -10,7 +48,7 @@ fd92eca, whose script differs from the current one only in the progress
 lines that it prints.
 
 Abstract
---------
+^^^^^^^^
 
 A chip that routes to the block's pins counts the block's gates and
 diffusion only if the LEF view gives them at the pins. The abstract writer
@@ -72,7 +110,7 @@ must:
 revisions and the fault run, with the two deck runs below going on beside it.
 
 Strict antenna deck
--------------------
+^^^^^^^^^^^^^^^^^^^
 
 ``make antenna-strict REVISION=base`` and ``REVISION=eco``, with
 ``HANDOFF_BASE_GDS`` and ``HANDOFF_ECO_GDS`` pointed at run 20's final GDS
@@ -127,5 +165,4 @@ Not checked
 The chip's wiring is not in these layouts, so neither deck sees the nets
 across the block's edge. No chip-level antenna check was run with the LEF
 view. The writer's partial areas and ratios were compared with the routed
-wiring on three pins of the base only. The ECO layout will change, so both
-runs must be repeated on its next GDS.
+wiring on three pins of the base only.
