@@ -290,7 +290,7 @@ This record covers the ECO run ``make eco`` with its checks, from an empty
 The base database is the ``6_final.odb`` of ``make gds`` at commit d9df42f.
 ``EXTRACTION_DIR`` names a flow folder that holds the extraction procedures
 (``flow/extraction.tcl`` and the extractor script ``flow/extract.tcl``),
-which this branch does not carry yet. The final DEF has the sha256 prefix
+which that commit did not carry yet. The final DEF has the sha256 prefix
 c490be79092fb1e1, the same as in the earlier runs of the same scripts on
 which the sign-off checks below were run. At commit 3eb9567, which only
 rewrites a step of the pin stage, ``make eco`` ran the pin stage again and
