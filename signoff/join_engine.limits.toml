@@ -100,3 +100,8 @@ min = 2236000
 [[goal]]
 figure = "die_area_um2"
 max = 7312896
+
+# Workload power at the typical corner, 29% below release 1.1's 105.98 mW
+[[goal]]
+figure = "power_mw"
+max = 75
