@@ -159,10 +159,10 @@ reset synchronizers are reached only through their wrappers.
        port tied inactive
      - Columns A, B and C
    * - ``clock_gate``
-     - 2 x LANES + 1
+     - 76 at LANES = 2
      - sg13g2_slgcp_1, one for each lane, each correlator and the register
-       file
-     - Beside its unit
+       file, and one for each gated register bank (section Power)
+     - Beside its unit or bank
    * - ``reset_synchronizer``
      - 2
      - Staged synchronizer of one reset
@@ -1272,7 +1272,9 @@ Clock tree and scan
 
 One tree is built from the ``clk`` pin at the middle of the west edge. Each
 lane and each correlator has its own clock gate, enabled while it has work,
-and the AXI clock gate feeds the register file. The macros' clock pins are
+and the AXI clock gate feeds the register file. Below them, register banks
+that hold their value in most cycles have gates of their own (section
+Power). The macros' clock pins are
 balanced to arrive no later than their capture registers, and the port
 registers near the mean arrival, as section Port budgets asks. The cell library's fanout limit
 of 8 binds the tree as well, so a leaf drives at most eight sinks. The tree's
@@ -1296,6 +1298,175 @@ first stage. A full shift at 25 MHz takes about 82 us. The
 macros are not in the chains. Their BIST inputs are tied inactive, and their
 capture registers observe the read data. ``scan_en`` gets its own buffer
 tree, about five levels at a fanout of 8.
+
+Power
+-----
+
+Release 1.1 draws 105.98 mW on the workload at the typical corner, by
+sign-off's power check of run 27. The engine goes into reverse-powered
+distribution-point units, so the block's budget is 75 mW on the same
+workload, which sign-off holds as a goal. The run record Power analysis gives
+the whole breakdown and the load share of every register bank. The main
+items, summed from sign-off's instance report of run 27, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Instances
+     - mW
+   * - Registers of ``coefficient_out``
+     - 3,925
+     - 26.5
+   * - Registers of ``coefficient_in``
+     - 1,080
+     - 7.5
+   * - Registers of the two lanes
+     - 9,908
+     - 16.3
+   * - Registers of the correlators, ingest, sequencer, register file, resets
+     - 1,476
+     - 8.2
+   * - Clock tree buffers
+     - 2,837
+     - 23.6
+   * - SRAM macros
+     - 24
+     - 13.9
+   * - Clock gates
+     - 5
+     - 0.03
+   * - Other cells (logic, buffers, tap, fill, antenna)
+     - 325,532
+     - 10.0
+
+Most of it is clock power into registers that hold their value. The
+workload runs about 72,500 cycles (456 us) and unloads 1,024 columns in one burst,
+yet the eleven FIFO entries and the three column stages of
+``coefficient_out`` (3,584 flops, 24.1 mW) and the upper three stages of
+``coefficient_in`` (768 flops, 5.3 mW) take a clock edge in every cycle. A
+scan flop of the kit draws about 6.8 uW on the free clock with its data at
+rest, against well under 0.1 uW when its clock stops.
+
+Gated banks
+~~~~~~~~~~~
+
+A bank is gated where it loads in a small share of its clocked cycles and
+has at least 64 flops. Each gate is a ``clock_gate`` wrapper of
+sg13g2_slgcp_1, whose enable is latched while the clock is low, so the
+gated clock cannot glitch. Every enable comes from registers of the block,
+never from a port, and the bank's own flops lose their hold multiplexers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Gates
+     - Flops each
+     - Enable, registered in
+     - Expected saving
+   * - FIFO entry e of ``coefficient_out``
+     - 11
+     - 256
+     - ``push`` and ``write_pointer == e``, both registers of the FIFO
+     - 18.5 mW
+   * - Column stage s of ``coefficient_out``
+     - 3
+     - 256
+     - The D input of ``column_valid[s]``: ``column_valid[s-1]`` and, at the
+       band of a lane, that lane's ``unload_data_valid`` register
+     - 4.9 mW
+   * - Stage s = 1 to 3 of ``coefficient_in`` (data and address)
+     - 3
+     - 264
+     - The D input of the stage's lane flags: ``stage_lanes[s-1]`` of the
+       lanes that reach band s
+     - 5.2 mW
+   * - Capture register of each inverse macro
+     - 16
+     - 64
+     - A read of that macro in the previous cycle, a register of the slice
+     - 1.2 mW
+   * - Accumulators of each slice
+     - 8
+     - 144
+     - The registered load and add operations of the add stage
+     - 1.0 mW
+   * - ``x_first`` and ``x_second`` of each slice
+     - 8
+     - 64
+     - The registered take-column and finalize operations
+     - 0.5 mW
+   * - Write data of each slice
+     - 8
+     - 64
+     - ``load_valid`` (a register of ``coefficient_in``) or the registered
+       write-back operation
+     - 0.5 mW
+   * - Result register of each slice
+     - 8
+     - 68
+     - The registered unload stage, finalize, send-entry and send-partial
+       operations
+     - 0.6 mW
+   * - Vector, y store and fetch word of each ``lane_control``
+     - 6
+     - 128 to 256
+     - The registered fetch-word valid, take-entry and take-partial flags and
+       ``fetch_data_valid``
+     - 1.2 mW
+
+The expected savings are estimates from run 27's instance power and the
+load shares of the run record, and the tree below the new gates saves about
+4 mW more, because its leaf buffers then switch only in enabled cycles. The
+total, about 38 mW, brings the block to about 68 mW. The multiplier
+pipelines, operand registers and relays of the lanes load in most of the
+lane's clocked cycles and stay on the lane clock, and the request stages,
+counters and flags are too small to gate. The lanes and correlators keep
+their own gates, which the new lane gates sit below.
+
+Registers of a port path stay on the free clock: the data and valid
+registers of coefficient-out with its read pointer, FIFO count, credits,
+``delivered`` and ``unload_done``, the first stage of coefficient-in with
+its ready and load count, and the port registers of ingest and AXI4-Lite. A
+gate's enable would otherwise start at a port and meet the gate a clock
+latency earlier than the port register, and the ECO could not repair it,
+because the clock tree is frozen for the ECO. The port budgets and the port
+registers' clock arrivals are therefore unchanged.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The enable of a gate is launched by a register at the clock's mean arrival
+and must settle before the rising edge reaches the gate, one subtree
+latency earlier than its flops, less the clock gate's setup and the 0.19 ns
+uncertainty. With subtrees of at most 0.6 ns at the slow corner that leaves
+about 5.3 ns for at most three gates of decode, so the enables are not near
+critical. The FIFO's enables are decoded from a 4-bit pointer and one valid
+bit, and the rest are single registers or an OR of up to four.
+
+A gated bank changes its value only when its valid is set, so the loads
+downstream see no change: the FIFO head is read only at entries that were
+written, a column or load stage is used only with its valid, and a capture
+register is used only in the cycle after its macro's read. Registers that
+were written in every cycle now keep their last value instead. No output
+depends on those values, which the testbench checks on the RTL and on both
+netlists.
+
+Clock tree through the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gates are placed by global placement with their banks: the FIFO's gates
+in the north strip, the column and load stage gates in the spine at their
+band, and the slice gates in the band channel beside their slice. The tree
+builder treats each gate's output as a clock net of its own, builds a
+subtree below the gate, and counts that subtree's delay when it balances the
+gate's input into the parent tree, so the gated flops arrive with the free
+ones. A lane's gates sit below the lane's own gate.
+
+In shift every gate's test enable is ``test_mode``, which holds it open, so
+the chains shift through the gated flops exactly as before. In func
+``test_mode`` is 0 and only the enables act.
 
 ECO provisions
 --------------
