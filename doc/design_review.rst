@@ -16,7 +16,9 @@ the changed specification, and gave cases 15 to 28, and the closure of the
 base layout gave case 29. The shorter clock tree, the ECO's rebuilt counter
 and moved ready buffer, and the antenna data of the hand-off LEF were
 reviewed the same way after their first runs and before the release run of
-release 1.1, and gave cases 30 to 36. Any later change of the
+release 1.1, and gave cases 30 to 36. The clock gating of the register
+banks was reviewed the same way from its plan (the specification's section
+Power) before the RTL changed, and gave cases 37 to 42. Any later change of the
 architecture gets the same review before it is built, and its cases are
 added here.
 
@@ -350,6 +352,65 @@ added here.
        reports for each macro. Setup and hold through the memories' pins are
        timed in every mode and corner.
      - Tree stage's memory report, release run's sign-off slack
+   * - 37
+     - With the north strip's FIFO on gated leaves, an ECO that had to add a
+       coefficient-out port register near the new pins could only join a
+       gated leaf, which clocks on FIFO writes alone, and the port would
+       carry wrong data.
+     - High as read, none as built
+     - None needed: the ECO adds and moves no register, and the port
+       registers stay on their free leaves in the north strip above the
+       spine (section ECO provisions). The Power section now says which
+       leaves an added flop would join.
+     - ECO sign-off's frozen and clock-tree comparison, ECO equivalence
+   * - 38
+     - The claim that the port registers' clock arrival is unchanged has no
+       support, because the tree is built again through 79 more gates and a
+       lane flop now passes two gates. A later port register takes the
+       increase straight out of the output budgets (2.80 ns left for
+       coefficient-out after the ECO).
+     - Medium
+     - The claim is withdrawn. The tree stage reports the arrival at the
+       port registers, and sign-off checks the port budgets and the skew at
+       the port registers on the new tree in both revisions.
+     - Tree stage's report, sign-off's slack and port skew, both revisions
+   * - 39
+     - A free register into a gated one, such as the last column stage into
+       a FIFO entry, loses its hold multiplexer. With about 1 ns of clock
+       path not shared and 5% derates, the fast corner's hold margin is of
+       the order of a clock-to-output delay.
+     - Medium
+     - Hold is repaired by the flow after the tree and after routing at the
+       fast corner, and checked by sign-off in both modes. The hold buffers
+       count in the utilization that sign-off measures.
+     - Flow's hold repair, sign-off's slack at the fast corner
+   * - 40
+     - If the capture gate's enable were a flag set on the edge after the
+       macro's read, the gate would open one cycle late and back-to-back
+       reads would lose the first word.
+     - Low
+     - The enable is ``read_done``, registered on the same edge at which the
+       macro samples its enable, so the capture register loads on the next
+       edge. The Power section states it.
+     - Testbench workload run (back-to-back unload reads of one lane)
+   * - 41
+     - ``test_mode`` drives every gate's test enable, so it must be held by
+       the functional constraints, and it keeps the gates open in a scan
+       capture, where faults in the 79 enables are not observed.
+     - Low
+     - The functional constraints hold ``test_mode`` at 0 by case analysis.
+       The unobserved enables are accepted and stated, because the block
+       has no pattern generation and the earlier gates work the same way.
+     - Sign-off's constrained and sdc checks, scan shift simulation
+   * - 42
+     - The plan's figures disagree: coefficient-in's upper stages have 792
+       flops with their addresses, not 768, the group table sums to
+       106.03 mW, and the gates' own power is left out of the 68 mW.
+     - Low
+     - Counts corrected, the gates' 0.4 mW added (69 mW expected). The
+       group table is the rounded release 1.1 breakdown, and the run record
+       Power analysis gives it to 0.01 mW.
+     - Power analysis record, sign-off's power check of release 1.2
 
 The testbench runs (``+test=NAME``) are described with the testbench. Every
 check in the last column has run. The twelve testbench runs pass, and the

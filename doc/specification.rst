@@ -159,7 +159,7 @@ reset synchronizers are reached only through their wrappers.
        port tied inactive
      - Columns A, B and C
    * - ``clock_gate``
-     - 76 at LANES = 2
+     - 84 at LANES = 2
      - sg13g2_slgcp_1, one for each lane, each correlator and the register
        file, and one for each gated register bank (section Power)
      - Beside its unit or bank
@@ -1344,7 +1344,8 @@ Most of it is clock power into registers that hold their value. The
 workload runs about 72,500 cycles (456 us) and unloads 1,024 columns in one burst,
 yet the eleven FIFO entries and the three column stages of
 ``coefficient_out`` (3,584 flops, 24.1 mW) and the upper three stages of
-``coefficient_in`` (768 flops, 5.3 mW) take a clock edge in every cycle. A
+``coefficient_in`` (792 flops with their addresses, 5.4 mW) take a clock
+edge in every cycle. A
 scan flop of the kit draws about 6.8 uW on the free clock with its data at
 rest, against well under 0.1 uW when its clock stops.
 
@@ -1385,12 +1386,13 @@ never from a port, and the bank's own flops lose their hold multiplexers.
    * - Capture register of each inverse macro
      - 16
      - 64
-     - A read of that macro in the previous cycle, a register of the slice
+     - ``read_done``, the macro's enable without a write, registered on the
+       edge at which the macro samples them
      - 1.2 mW
-   * - Accumulators of each slice
-     - 8
-     - 144
-     - The registered load and add operations of the add stage
+   * - Each accumulator (first and second row) of each slice
+     - 16
+     - 72
+     - The registered load and add operations of the add stage for that row
      - 1.0 mW
    * - ``x_first`` and ``x_second`` of each slice
      - 8
@@ -1419,7 +1421,8 @@ never from a port, and the bank's own flops lose their hold multiplexers.
 The expected savings are estimates from run 27's instance power and the
 load shares of the run record, and the tree below the new gates saves about
 4 mW more, because its leaf buffers then switch only in enabled cycles. The
-total, about 38 mW, brings the block to about 68 mW. The multiplier
+79 new gates draw about 0.4 mW of their own. The net, about 37 mW, brings
+the block to about 69 mW. The multiplier
 pipelines, operand registers and relays of the lanes load in most of the
 lane's clocked cycles and stay on the lane clock, and the request stages,
 counters and flags are too small to gate. The lanes and correlators keep
@@ -1431,8 +1434,13 @@ registers of coefficient-out with its read pointer, FIFO count, credits,
 its ready and load count, and the port registers of ingest and AXI4-Lite. A
 gate's enable would otherwise start at a port and meet the gate a clock
 latency earlier than the port register, and the ECO could not repair it,
-because the clock tree is frozen for the ECO. The port budgets and the port
-registers' clock arrivals are therefore unchanged.
+because the clock tree is frozen for the ECO. The port registers' clock
+arrival does change, because the tree is built again through the new gates.
+The tree stage reports it, and sign-off checks the port budgets and the
+skew at the port registers on the new tree in both revisions. The ECO adds
+and moves no register, so the free leaves of the coefficient-out port
+registers in the north strip above the spine, which keep their place, are
+the leaves that any added flop would join.
 
 Enable timing
 ~~~~~~~~~~~~~
@@ -1456,6 +1464,13 @@ netlists.
 Clock tree through the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+A gated bank adds a gate's delay to its clock path and, in a lane, a
+second gate below the lane's own. The tree builder balances the gated sinks
+with the free ones at the slow corner. The paths from a free register to a
+gated one, such as the last column stage into the FIFO, lost their hold
+multiplexers, so hold at the fast corner is repaired by the flow after the
+tree and after routing, and sign-off checks it in both modes.
+
 The gates are placed by global placement with their banks: the FIFO's gates
 in the north strip, the column and load stage gates in the spine at their
 band, and the slice gates in the band channel beside their slice. The tree
@@ -1465,8 +1480,11 @@ gate's input into the parent tree, so the gated flops arrive with the free
 ones. A lane's gates sit below the lane's own gate.
 
 In shift every gate's test enable is ``test_mode``, which holds it open, so
-the chains shift through the gated flops exactly as before. In func
-``test_mode`` is 0 and only the enables act.
+the chains shift through the gated flops exactly as before. In func the
+constraints hold ``test_mode`` at 0 by case analysis, so only the enables
+act. Because ``test_mode`` also holds the gates open in a scan capture,
+faults in the enable logic are not observed by scan. The block has no
+pattern generation, and the five earlier gates work the same way.
 
 ECO provisions
 --------------
