@@ -357,7 +357,7 @@ added here.
        coefficient-out port register near the new pins could only join a
        gated leaf, which clocks on FIFO writes alone, and the port would
        carry wrong data.
-     - High as read, none as built
+     - High
      - None needed: the ECO adds and moves no register, and the port
        registers stay on their free leaves in the north strip above the
        spine (section ECO provisions). The Power section now says which
