@@ -8,6 +8,7 @@ module coefficient_in #(
   input  logic                       clk,
   input  logic                       reset_n,
   input  logic                       early_reset_n,
+  input  logic                       test_mode,
 
   // Port
   input  logic                       coef_in_valid,
@@ -62,6 +63,8 @@ module coefficient_in #(
   logic [LANES-1:0]     stage_lanes   [STAGES];
   logic [ADDR_BITS-1:0] stage_address [STAGES];
   logic [255:0]         stage_data    [STAGES];
+  logic [ADDR_BITS-1:0] port_address;
+  logic [255:0]         port_data;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -77,14 +80,44 @@ module coefficient_in #(
     end
   end
 
-  // Shift the address and data on every edge, since the lane flags tell which beats are real
+  // Take the port's address and data on every edge, since the lane flags tell which beats are real
   always_ff @(posedge clk) begin
-    stage_address[0] <= beat_address;
-    stage_data[0]    <= coef_in_data;
-    for (int stage = 1; stage < STAGES; stage++) begin
-      stage_address[stage] <= stage_address[stage-1];
-      stage_data[stage]    <= stage_data[stage-1];
+    port_address <= beat_address;
+    port_data    <= coef_in_data;
+  end
+
+  assign stage_address[0] = port_address;
+  assign stage_data[0]    = port_data;
+
+  // Clock each upper stage only when a beat for a lane at or above it moves up
+  for (genvar stage = 1; stage < STAGES; stage++) begin : g_stage
+    logic                 stage_enable;
+    logic                 stage_clk;
+    logic [ADDR_BITS-1:0] address;
+    logic [255:0]         data;
+
+    always_comb begin
+      stage_enable = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (tap(lane) >= stage && stage_lanes[stage-1][lane])
+          stage_enable = 1'b1;
+      end
     end
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (stage_enable),
+      .test_enable (test_mode),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      address <= stage_address[stage-1];
+      data    <= stage_data[stage-1];
+    end
+
+    assign stage_address[stage] = address;
+    assign stage_data[stage]    = data;
   end
 
   // Write each lane from the stage at its band

@@ -8,6 +8,7 @@ module coefficient_out #(
   input  logic                       clk,
   input  logic                       reset_n,
   input  logic                       early_reset_n,
+  input  logic                       test_mode,
 
   // Port
   output logic                       coef_out_valid,
@@ -132,9 +133,22 @@ module coefficient_out #(
         column_valid[stage] <= lane_valid || below_valid;
     end
 
-    always_ff @(posedge clk) begin
-      column_data[stage] <= lane_valid ? lane_data : below_data;
+    // Clock the stage only when a column arrives
+    logic         stage_clk;
+    logic [255:0] stage_data;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (lane_valid || below_valid),
+      .test_enable (test_mode),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_data <= lane_valid ? lane_data : below_data;
     end
+
+    assign column_data[stage] = stage_data;
   end
 
   // Queue the columns in the north strip
@@ -147,9 +161,23 @@ module coefficient_out #(
   assign push = column_valid[STAGES-1];
   assign pop  = fifo_count != '0 && early_reset_n && (!coef_out_valid || coef_out_ready);
 
-  always_ff @(posedge clk) begin
-    if (push)
-      fifo_data[write_pointer] <= column_data[STAGES-1];
+  // Clock each entry only when it is written
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
+    logic         entry_clk;
+    logic [255:0] entry_data;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == FIFO_BITS'(entry)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= column_data[STAGES-1];
+    end
+
+    assign fifo_data[entry] = entry_data;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin

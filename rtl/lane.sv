@@ -74,6 +74,7 @@ module lane #(
     .ADDR_BITS  (ADDR_BITS)
   ) u_control (
     .clk                     (lane_clk),
+    .test_mode               (test_mode),
     .reset_n                 (reset_n),
     .clock_enable            (clock_enable),
     .update_start            (update_start),
@@ -122,6 +123,7 @@ module lane #(
     ) u_slice (
       .clk                     (lane_clk),
       .reset_n                 (reset_n),
+      .test_mode               (test_mode),
       .command_read            (command_read),
       .command_write           (command_write),
       .command_address         (command_address),

@@ -6,6 +6,7 @@ module lane_control #(
   parameter int ADDR_BITS  = GROUP_BITS + 3
 ) (
   input  logic                 clk,
+  input  logic                 test_mode,
   input  logic                 reset_n,
   output logic                 clock_enable,
 
@@ -265,9 +266,20 @@ module lane_control #(
   // Words 0 to 3 hold C for both slots, words 4 + 2j and 5 + 2j hold R of slot j
   always_ff @(posedge clk) begin
     fetch_address <= {fetch_group, fetch_row ? {1'b1, fetch_slot, request_index[0]} : {1'b0, request_index}};
-    if (fetch_data_valid) begin
-      fetch_word <= fetch_data;
-    end
+  end
+
+  // Clock the fetch word only when a word arrives
+  logic fetch_clk;
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_data_valid),
+    .test_enable (test_mode),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_word <= fetch_data;
   end
 
   assign fetch_done = requests_left == 3'd0 && responses_left == 3'd0;
@@ -284,25 +296,33 @@ module lane_control #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_word_valid) begin
-      if (fetch_row) begin
-        for (int q = 0; q < 4; q++) begin
-          if (row_keep[{fetch_word_index[0], 2'(q)}]) begin
-            vector[{fetch_word_index[0], 2'(q)}] <= {estimate(fetch_word[32*q+16 +: 16], scale),
-                                                     estimate(fetch_word[32*q +: 16], scale)};
-          end else begin
-            vector[{fetch_word_index[0], 2'(q)}] <= '0;
-          end
+  // Clock the vector only when a fetched word is scaled into it
+  logic vector_clk;
+
+  clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (fetch_word_valid),
+    .test_enable (test_mode),
+    .gated_clk   (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk) begin
+    if (fetch_row) begin
+      for (int q = 0; q < 4; q++) begin
+        if (row_keep[{fetch_word_index[0], 2'(q)}]) begin
+          vector[{fetch_word_index[0], 2'(q)}] <= {estimate(fetch_word[32*q+16 +: 16], scale),
+                                                   estimate(fetch_word[32*q +: 16], scale)};
+        end else begin
+          vector[{fetch_word_index[0], 2'(q)}] <= '0;
         end
-      end else begin
-        for (int h = 0; h < 2; h++) begin
-          if (fetch_line == {fetch_word_index, 1'(h)}) begin
-            vector[{fetch_word_index, 1'(h)}] <= '0;
-          end else begin
-            vector[{fetch_word_index, 1'(h)}] <= {estimate(fetch_word[64*h+32*fetch_slot+16 +: 16], scale),
-                                                  estimate(fetch_word[64*h+32*fetch_slot +: 16], scale)};
-          end
+      end
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (fetch_line == {fetch_word_index, 1'(h)}) begin
+          vector[{fetch_word_index, 1'(h)}] <= '0;
+        end else begin
+          vector[{fetch_word_index, 1'(h)}] <= {estimate(fetch_word[64*h+32*fetch_slot+16 +: 16], scale),
+                                                estimate(fetch_word[64*h+32*fetch_slot +: 16], scale)};
         end
       end
     end
@@ -436,13 +456,26 @@ module lane_control #(
   assign y_rounded_re     = 24'((partial_total_re + 36'sd8192) >>> 14);
   assign y_rounded_im     = 24'((partial_total_im + 36'sd8192) >>> 14);
 
-  always_ff @(posedge clk) begin
+  // Clock the y store only when an entry or a partial sum is taken
+  logic y_store_clk;
+
+  clock_gate u_y_store_gate (
+    .clk         (clk),
+    .enable      (take_entry || take_partial),
+    .test_enable (test_mode),
+    .gated_clk   (y_store_clk)
+  );
+
+  always_ff @(posedge y_store_clk) begin
     if (take_entry) begin
       y_store[entry_column] <= joiner_value;
     end
     if (take_partial) begin
       y_store[partial_column] <= {saturate(y_rounded_im), saturate(y_rounded_re)};
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (running && phase == 6'(20 + 2 * HOPS)) begin
       a_value <= row_update ? y_store[line] : joiner_value;
     end

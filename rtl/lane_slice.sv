@@ -7,6 +7,7 @@ module lane_slice #(
 ) (
   input  logic                 clk,
   input  logic                 reset_n,
+  input  logic                 test_mode,
 
   // Schedule from lane_control, one bundle per cycle
   input  logic                 command_read,
@@ -162,11 +163,23 @@ module lane_slice #(
   end
 
   // Macros and their capture registers
-  logic [63:0] read_data [MACROS];
-  logic [63:0] capture   [MACROS];
-  logic [63:0] column;
+  logic [63:0]       read_data [MACROS];
+  logic [63:0]       capture   [MACROS];
+  logic [63:0]       column;
+  logic [MACROS-1:0] read_done;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_done <= '0;
+    end else begin
+      read_done <= port_write ? '0 : macro_enable;
+    end
+  end
 
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
+    logic        capture_clk;
+    logic [63:0] capture_data;
+
     sram_256x64 u_memory (
       .clk          (clk),
       .chip_enable  (macro_enable[macro]),
@@ -176,9 +189,19 @@ module lane_slice #(
       .read_data    (read_data[macro])
     );
 
-    always_ff @(posedge clk) begin
-      capture[macro] <= read_data[macro];
+    // Capture only in the cycle after a read of this macro
+    clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (read_done[macro]),
+      .test_enable (test_mode),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      capture_data <= read_data[macro];
     end
+
+    assign capture[macro] = capture_data;
   end
 
   generate
@@ -271,18 +294,39 @@ module lane_slice #(
   assign sum_second_re = accumulator_second_re + 36'(product_rr) - 36'(product_ii);
   assign sum_second_im = accumulator_second_im + 36'(product_ri) + 36'(product_ir);
 
-  always_ff @(posedge clk) begin
+  // Clock each accumulator only when it loads or adds
+  logic first_clk;
+  logic second_clk;
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_load || first_add),
+    .test_enable (test_mode),
+    .gated_clk   (first_clk)
+  );
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_load || second_add),
+    .test_enable (test_mode),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     if (first_load) begin
       accumulator_first_re <= 36'(product_re);
       accumulator_first_im <= 36'(product_im);
-    end else if (first_add) begin
+    end else begin
       accumulator_first_re <= sum_first_re;
       accumulator_first_im <= sum_first_im;
     end
+  end
+
+  always_ff @(posedge second_clk) begin
     if (second_load) begin
       accumulator_second_re <= 36'(product_re);
       accumulator_second_im <= 36'(product_im);
-    end else if (second_add) begin
+    end else begin
       accumulator_second_re <= sum_second_re;
       accumulator_second_im <= sum_second_im;
     end
@@ -307,7 +351,17 @@ module lane_slice #(
   assign x_first_clamps    = clamps(rounded_first_re) || clamps(rounded_first_im);
   assign x_second_clamps   = clamps(rounded_second_re) || clamps(rounded_second_im);
 
-  always_ff @(posedge clk) begin
+  // Clock x only when a column is taken or finalized
+  logic x_clk;
+
+  clock_gate u_x_gate (
+    .clk         (clk),
+    .enable      (take_column || finalize_first || finalize_second),
+    .test_enable (test_mode),
+    .gated_clk   (x_clk)
+  );
+
+  always_ff @(posedge x_clk) begin
     if (take_column) begin
       x_first  <= entry_first;
       x_second <= entry_second;
@@ -341,10 +395,20 @@ module lane_slice #(
   assign write_clamps     = clamps(24'(update_first_re >>> 14)) || clamps(24'(update_first_im >>> 14))
                             || clamps(24'(update_second_re >>> 14)) || clamps(24'(update_second_im >>> 14));
 
-  always_ff @(posedge clk) begin
+  // Clock the write data only for a load or a write-back
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (load_valid || write_back),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (load_valid) begin
       write_data <= load_data;
-    end else if (write_back) begin
+    end else begin
       write_data <= swap ? {write_first, write_second} : {write_second, write_first};
     end
   end
@@ -360,14 +424,24 @@ module lane_slice #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the result only when it takes a value
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (unload_stage[2] || finalize_first || send_entry || send_partial),
+    .test_enable (test_mode),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (unload_stage[2]) begin
       result <= {4'd0, column};
     end else if (finalize_first) begin
       result <= {34'($signed(x_first_next[31:16])), 34'($signed(x_first_next[15:0]))};
     end else if (send_entry) begin
       result <= {34'($signed(entry_first[31:16])), 34'($signed(entry_first[15:0]))};
-    end else if (send_partial) begin
+    end else begin
       result <= {sum_first_im[33:0], sum_first_re[33:0]};
     end
   end
