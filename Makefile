@@ -279,3 +279,4 @@ include $(PROJECT_DIR)/eco/eco.mk
 # ---------------------------------------------------------------- hand-off views
 
 include $(PROJECT_DIR)/handoff.mk
+include $(PROJECT_DIR)/power.mk
