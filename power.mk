@@ -1,6 +1,7 @@
 # Power analysis of the signed-off layout
 
 SIGNOFF_POWER ?= $(SIGNOFF_OUT)/whole
+SIGNOFF_POWER_ECO ?= $(SIGNOFF_OUT)/eco
 BANK_WORK := $(BUILD)/bank_loads
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["bench"]["files"]))')
@@ -10,7 +11,7 @@ PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(PROJECT_DI
 
 # Sum the sign-off power report by module and by group
 power-groups:
-	python3 scripts/power_groups.py $(SIGNOFF_POWER)
+	python3 scripts/power_groups.py $(SIGNOFF_POWER) $(if $(SIGNOFF_POWER_ECO),--eco $(SIGNOFF_POWER_ECO))
 
 # Count the loads of every register bank in the workload run, then price them from the power report
 bank-loads:

@@ -69,7 +69,7 @@ module coefficient_out_loads #(
   input logic [ADDR_BITS-1:0] request_address [4],
   input logic [255:0]         coef_out_data,
   input logic                 coef_out_valid,
-  input logic [43:0]          counters
+  input logic [38:0]          counters
 );
 
   for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
@@ -94,7 +94,7 @@ module coefficient_out_loads #(
     .clk (clk), .load (pop), .value (coef_out_data));
   bank_counter #(.NAME("coef_out_valid"), .WIDTH(1)) u_port_valid (
     .clk (clk), .load (1'b1), .value (coef_out_valid));
-  bank_counter #(.NAME("counters"), .WIDTH(44)) u_counters (
+  bank_counter #(.NAME("counters"), .WIDTH(39)) u_counters (
     .clk (clk), .load (1'b1), .value (counters));
 
 endmodule
