@@ -1,5 +1,8 @@
 // Register bank loads
 
+// Refuse a bound name that the target does not have, which would otherwise become a new net
+`default_nettype none
+
 // Count the ticks of one bank's clock, the ticks in which its enable is true and the ticks in
 // which its value differs from the last one. The sample is taken before the edge's own update,
 // so a change shows one tick after the load that made it.
@@ -414,3 +417,5 @@ module sg13g2_slgcp_1 (
   assign GCLK = CLK && open;
 
 endmodule
+
+`default_nettype wire
