@@ -409,8 +409,8 @@ added here.
      - Low
      - Counts corrected, the gates' 0.4 mW added (69 mW expected). The
        group table is the rounded release 1.1 breakdown, and the run record
-       Power analysis gives it to 0.01 mW.
-     - Power analysis record, sign-off's power check of release 1.2
+       Power of release 1.1 gives it to 0.01 mW.
+     - Run record Power of release 1.1, sign-off's power check of release 1.2
 
 The testbench runs (``+test=NAME``) are described with the testbench. Every
 check in the last column has run. The twelve testbench runs pass, and the

@@ -1305,7 +1305,7 @@ Power
 Release 1.1 draws 105.98 mW on the workload at the typical corner, by
 sign-off's power check of run 27. The engine goes into reverse-powered
 distribution-point units, so the block's budget is 75 mW on the same
-workload, which sign-off holds as a goal. The run record Power analysis gives
+workload, which sign-off holds as a goal. The run record Power of release 1.1 gives
 the whole breakdown and the load share of every register bank. The main
 items, summed from sign-off's instance report of run 27, are:
 
