@@ -54,6 +54,33 @@ $(PORT_PATHS_REPORT): $(PORT_PATHS_DB) $(PORT_PATHS_SDC) eco/port_paths.tcl eco/
 	  PORT_PATHS_DB=$(PORT_PATHS_DB) PORT_PATHS_SDC=$(PORT_PATHS_SDC) PORT_PATHS_REPORT=$@ > /dev/null
 	@sed -n '1,/^$$/p' $@
 
+# ---------------------------------------------------------------- clock tree probe
+
+# Walk and time the clock tree of one revision at the slow corner
+# CLOCK_TREE_REVISION picks the database and a SPEF file that is read for every corner (base or eco);
+# either can be given instead. The base takes the router's own extraction of its final layout, and the
+# ECO, which has none, the nominal extraction of its fill stage.
+.PHONY: clock-tree-report
+CLOCK_TREE_REVISION ?= base
+CLOCK_TREE_DB_base = $(ECO_BASE_DB)
+CLOCK_TREE_DB_eco = $(ECO_RESULTS)/6_final.odb
+CLOCK_TREE_PARASITICS_base = $(ECO_BASE_DB:.odb=.spef)
+CLOCK_TREE_PARASITICS_eco = $(ECO_WORK)/objects/ihp-sg13g2/$(TOP)/eco/eco_3_fill_nominal.spef
+CLOCK_TREE_DB ?= $(CLOCK_TREE_DB_$(CLOCK_TREE_REVISION))
+CLOCK_TREE_PARASITICS ?= $(CLOCK_TREE_PARASITICS_$(CLOCK_TREE_REVISION))
+CLOCK_TREE_REPORT := $(ECO_REPORTS)/clock_tree_$(CLOCK_TREE_REVISION).rpt
+
+clock-tree-report: $(CLOCK_TREE_REPORT)
+
+$(CLOCK_TREE_REPORT): $(CLOCK_TREE_DB) eco/clock_tree.tcl flow/clock_report.tcl FORCE
+	@[ -n "$(CLOCK_TREE_DB)" ] && [ -n "$(CLOCK_TREE_PARASITICS)" ] \
+	  || { echo "clock-tree-report: revision $(CLOCK_TREE_REVISION) is neither base nor eco"; exit 1; }
+	@mkdir -p $(ECO_REPORTS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_$(CLOCK_TREE_REVISION) \
+	  CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_PARASITICS=$(CLOCK_TREE_PARASITICS) CLOCK_TREE_REPORT=$@ > /dev/null \
+	  || { tail -20 $(call ECO_LOG,clock_tree_$(CLOCK_TREE_REVISION)); exit 1; }
+	@cat $@
+
 # ---------------------------------------------------------------- ECO stages
 
 .PHONY: eco eco-pins
