@@ -496,8 +496,8 @@ proc clock_report::probe {stream} {
         lappend queue $child
       }
     }
-    puts $stream [format "clock_tree: gate %s at (%.0f, %.0f) um, %d cells from the pin, %d cells in %d levels below, %d sinks" \
-      $name {*}[dict get $data point] [dict get $data level] $below $bottom $sinks_below]
+    puts $stream [format "clock_tree: gate %s at (%.0f, %.0f) um, %d cells from the pin, reached at %.3f ns, %d cells in %d levels below, %d sinks" \
+      $name {*}[dict get $data point] [dict get $data level] [dict get $data arrival] $below $bottom $sinks_below]
   }
 
   # Set the memory clock arrivals against the mean

@@ -11,57 +11,65 @@ set ``CTS_BUF_DISTANCE = 200``, and that bound was the main cause.
 Cause
 -----
 
-A probe script, kept outside the repository, walked the tree of run 20's
-``6_final.odb`` from the ``clk`` pin and timed it with the flow's SPEF of that
+The clock tree probe (``make clock-tree-report``) walks the tree of a routed
+database from the ``clk`` pin and times it with the router's SPEF of that
 layout at the slow corner, late derate included. It sorts every tree cell by
 its loads. A repeater drives one tree cell more than 30 um away, a branch
 drives several, a balance stage drives one within 30 um, and a leaf drives
-registers or macros.
+registers or macros. Each cell's share of a sink's arrival runs from its
+input pin to the input pin of the next cell on the path, and the root's
+share starts at the ``clk`` pin. For run 20 the target was run with
+``CLOCK_TREE_DB`` and ``CLOCK_TREE_PARASITICS`` set to that build's
+``6_final.odb`` and ``6_final.spef``.
 
 The tree had 3,919 cells (3,909 from the tree builder, the five clock gates
 and five that the timing repair added) and 24 to 40 cells from the pin to a
 sink. The root inverter stands 24 um from the pin, and it and five more
 ``sg13g2_inv_8``, 210 to 305 um apart, carry the clock 1,470 um east to the
-first branch at (1494, 1227) um, which it reaches 0.56 ns after the edge. Each path
-is then about 4.6 mm long, because the balanced tree must also reach the east
-edge, 3.3 mm from the pin. The longest path ends about 220 um from the pin,
-at a lane 1 scale multiplier register, after 40 cells and 4,585 um.
+first branch at (1494, 1227) um, whose input it reaches 0.42 ns after the edge.
+The paths are then 3.8 to 6.3 mm long (4.9 mm on average), because the
+balanced tree must also reach the east edge, 3.3 mm from the pin. The longest
+of the 40-cell paths runs 4,769 um to a lane 1 control register that stands
+1,075 um from the pin.
 
-.. list-table:: Mean latency over the 16,413 sinks by kind of stage (probe, slow corner, late derate, ns and levels)
+.. list-table:: Mean latency over the 16,413 sinks by kind of stage (``make clock-tree-report``, slow corner, late derate, ns and levels)
    :header-rows: 1
 
    * - Stage
      - Run 20
      - Commit e55ed24
    * - Repeater
-     - 1.442 in 15.3
-     - 0.598 in 4.5
+     - 1.454 in 15.3
+     - 0.616 in 4.5
    * - Branch
-     - 1.194 in 9.5
-     - 1.109 in 7.0
+     - 1.190 in 9.5
+     - 1.110 in 7.0
    * - Balance
-     - 0.485 in 4.6
-     - 0.140 in 1.3
+     - 0.480 in 4.6
+     - 0.129 in 1.3
    * - Clock gate
-     - 0.126 in 0.7
-     - 0.134 in 0.7
+     - 0.125 in 0.7
+     - 0.128 in 0.7
    * - Leaf
-     - 0.186 in 1.0
-     - 0.183 in 1.0
+     - 0.185 in 1.0
+     - 0.182 in 1.0
    * - Total
      - 3.434
      - 2.165
 
+The column of commit e55ed24 comes from run 27's base database, whose DEF is
+the same, byte for byte, as that of the layout of e55ed24.
+
 Repeaters made 42% of the latency. The tree builder could not keep the
 200 um bound (it reported cells up to 319 um apart) and put a stage every 200
 to 320 um on every path. Below the lane gates these chains were built of
-``sg13g2_inv_1`` to ``sg13g2_buf_2`` cells with slews up to 0.28 ns and 0.09
-to 0.19 ns a stage, where an ``sg13g2_inv_8`` spends 0.06 ns on 250 um.
-Balance stages, which hold the earlier branches back to the latest one,
-added 0.49 ns on average and 0.37 to 0.64 ns by gate. Lane 1 paid the most,
-because its gate was reached 0.5 ns before lane 0's.
+``sg13g2_inv_1`` to ``sg13g2_buf_2`` cells with slews up to 0.28 ns and up to
+0.29 ns a stage, where the ``sg13g2_inv_8`` repeaters spend 0.04 to 0.09 ns
+on 111 to 318 um. Balance stages, which hold the earlier branches back to the
+latest one, added 0.48 ns on average. Lane 1 paid the most, because its gate
+was reached at 0.66 ns, 0.48 ns before lane 0's.
 
-.. list-table:: Clock gates of run 20 (probe)
+.. list-table:: Clock gates of run 20 (``make clock-tree-report``)
    :header-rows: 1
 
    * - Gate
@@ -89,8 +97,8 @@ because its gate was reached 0.5 ns before lane 0's.
      - 25
      - 28 cells in 4 levels, 169 sinks
 
-The memories did not lengthen the tree. Their clock pins arrived 0.4 to
-0.9 ns before the mean of the registers, and the memory moves of
+The memories did not lengthen the tree. Their clock pins arrived 0.38 to
+0.86 ns before the mean of all sinks, and the memory moves of
 ``flow/cts.tcl`` moved one memory in run 20.
 
 To weigh each cause, the tree step alone was repeated on run 20's
@@ -98,7 +106,8 @@ To weigh each cause, the tree step alone was repeated on run 20's
 flow's options and one change each, and timed with placement parasitics. The
 committed options reproduce run 20's tree exactly. The tree builder's own
 report lines of these trials and of both flow runs are kept in the tools
-folder.
+folder. The session script was not committed, so no make target rebuilds the
+trial figures below; only those lines of the tree builder back them.
 
 .. list-table:: Tree step alone on run 20's placement (mean over all clock pins, slow corner, late derate)
    :header-rows: 1
@@ -251,6 +260,31 @@ The ECO's worst path ends at ``u_coefficient_out.unload_done``, whose clock
 arrives 3.342 ns after the edge in run 20 and 2.180 ns here (sign-off, slow,
 before derates). Against the late-derated mean, its early-derated capture
 clock loses 0.446 ns in run 20 and 0.264 ns here.
+
+Sources of the figures
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figures
+     - Made by
+   * - Tree cells and clock gates, depth, stages by kind, trunk, path
+       lengths, repeaters, gate table, memory arrivals against the mean
+     - ``make clock-tree-report`` (the report ``clock_tree_base.rpt`` of the
+       ECO's reports folder)
+   * - Tree step trials on run 20's placement
+     - a scratch session of the router, not committed
+   * - Built and final tree, hold buffers, slack after the tree stage
+     - ``flow/cts.tcl`` in ``make gds`` (``clock_report:`` lines of its log)
+   * - Mean arrival, spread, port skew, slew, power
+     - the sign-off runs named above
+   * - Clock wire, tree and path depth of the builder
+     - the tree step's log, lines kept in the tools folder
+
+The probe lists the masters of every level as well. On run 27's base they
+run from one ``sg13g2_inv_8`` at level 1 to mostly ``sg13g2_buf_4`` leaves
+at levels 13 to 16.
 
 Not run and open
 ----------------
