@@ -153,6 +153,7 @@ $(ECO_FINAL_GDS): $(ECO_RESULTS)/eco_3_fill.odb eco/final.tcl
 	$(call eco_stage,final,eco_final)
 	$(ECO_ORFS) do-gds > $(ECO_WORK)/gds.log 2>&1 || { tail -20 $(ECO_WORK)/gds.log; exit 1; }
 	@echo "eco: final DEF $(ECO_FINAL_DEF), GDS $@"
+	@echo "eco: final DEF sha256 $$(sha256sum $(ECO_FINAL_DEF) | cut -d' ' -f1)"
 
 # Count the cells added, removed, resized and moved and the nets routed again against the base
 $(ECO_REPORTS)/eco_changes.txt: $(ECO_FINAL_GDS) eco/changes.py eco/def_file.py
