@@ -13,6 +13,86 @@ layouts of runs 17 and 19, and for release 1.1 on run 20's base and on the
 base with the shorter clock tree (run 23). This record gives the newest runs
 first, and then the first run, whose account of the stages still holds.
 
+Repeat of release 1.1's ECO
+---------------------------
+
+The ECO stages repeat exactly. ``make eco`` was run twice side by side, at
+``ECO_CORES = 4``, from a worktree at commit 5ddc652 into two empty build
+folders with different names, each with ``ECO_BASE_DB`` set to run 27's base
+``6_final.odb``, which was read in place. That commit carries the ECO stage
+scripts of commit f83b5e7 unchanged. Each build took 8 minutes. Every result
+of the stages is the same, byte for byte, in both rebuilds, in run 27's build
+folder and in run 26's:
+
+.. list-table:: sha256 prefixes of the ECO results
+   :header-rows: 1
+
+   * - File
+     - Rebuild A
+     - Rebuild B
+     - Run 27
+     - Run 26
+   * - ``eco_1_pins.odb``
+     - b59af9cf3cbf
+     - b59af9cf3cbf
+     - b59af9cf3cbf
+     - b59af9cf3cbf
+   * - ``eco_2_repair.odb``
+     - 961754b83460
+     - 961754b83460
+     - 961754b83460
+     - 961754b83460
+   * - ``eco_3_fill.odb``
+     - 9a69461ccb94
+     - 9a69461ccb94
+     - 9a69461ccb94
+     - 9a69461ccb94
+   * - ``6_final.def``
+     - f83ad0df517f
+     - f83ad0df517f
+     - f83ad0df517f
+     - f83ad0df517f
+   * - ``6_final.v``
+     - 63e309613730
+     - 63e309613730
+     - 63e309613730
+     - 63e309613730
+
+The DEF holds no path and no date, and the build folder's name and the
+checkout's place did not change any result. ``eco_changes.txt`` is the same
+as run 27's.
+
+The sha256 41bf42de71b49756 in ``runs/eco_clock_tree.txt`` was therefore not
+run 27's. It is that of run 24's ECO DEF (commit 0c1f2a8, the ready input's
+buffer in the middle of its loads), which the sign-off report of run 24
+lists among its inputs. Run 27 wrote f83ad0df517f7e86 into its own
+checkout's copy of that file, and so does its sign-off report, but the copy
+committed with release 1.1's record is the older one. The clock tree lines
+are the same in both copies (2,842 cells, none changed), so only the
+header differed. ``runs/eco_clock_tree.txt`` was written again from rebuild
+A's DEF against run 27's base DEF with the command of ``make
+eco-clock-tree``, and now gives f83ad0df517f7e86. The release record's own
+statement, that run 27's ECO DEF equals run 26's, holds.
+
+.. list-table:: Final ECO DEF (sha256 prefix)
+   :header-rows: 1
+
+   * - Source
+     - Before
+     - After
+   * - ``runs/eco_clock_tree.txt``
+     - 41bf42de71b49756 (run 24)
+     - f83ad0df517f7e86
+   * - Run 27, rebuilds A and B
+     - f83ad0df517f7e86
+     - f83ad0df517f7e86
+
+``make eco`` now prints the final DEF's sha256 as its last line, so that a
+run's log names the layout that its records quote. The GDS is not the same
+byte for byte between the builds. The stream merge writes the time of
+writing into the 213 library and cell headers, and with those dates blanked
+all three GDS files give the same sha256 (61d9e9a488806f39).
+
 Setup miss worked at its cause
 ------------------------------
 
