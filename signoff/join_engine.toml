@@ -51,3 +51,9 @@ extra_rules = false
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are decoded by word address, and the interface ignores the two low address bits"
+
+# Core resets in the correlation clear and in the update, each followed by a checked join
+[[extra_bench]]
+top = "join_engine_mutant_tb"
+files = ["tests/mutant_tb.sv"]
+plusargs = ["+test=reset_in_clear", "+test=reset_in_update"]
