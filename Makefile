@@ -184,7 +184,7 @@ FINAL_DEF := $(RESULTS)/6_final.def
 FINAL_NETLIST := $(RESULTS)/6_final.v
 CHECK_RUN = FLOW_HOME=$(FLOW_HOME) CHECK_CONFIG=flow/config.mk openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: function early floorplan-check floorplan-check-fault slack-check equivalence ci signoff
+.PHONY: function early floorplan-check floorplan-check-fault slack-check equivalence ci signoff idle-power
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -267,10 +267,16 @@ feed-points: $(FINAL_GDS)
 # Rebuild both revisions to GDS, then run the whole sign-off of each and the project's own checks
 signoff: feed-points
 	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/whole
-	$(MAKE) floorplan-check slack-check gate-checks
+	$(MAKE) floorplan-check slack-check gate-checks idle-power
+	$(MAKE) clock-tree-report CLOCK_TREE_REVISION=base
 	$(MAKE) eco
 	$(SIGNOFF_ECO) --record --out $(SIGNOFF_OUT)/eco
 	$(MAKE) eco-check eco-check-fault eco-floorplan-check eco-gate-checks eco-equivalence eco-clock-tree handoff
+	$(MAKE) clock-tree-report CLOCK_TREE_REVISION=eco
+
+# Measure the base layout's power on the idle bench alone
+idle-power: $(FINAL_GDS)
+	signoff run signoff/join_engine_idle.toml --only power --out $(SIGNOFF_OUT)/idle
 
 # ---------------------------------------------------------------- ECO revision
 
