@@ -1,4 +1,4 @@
-# Placement blockages and the port register region
+# Placement blockages and the port register regions
 
 source [file join $::env(FLOW_DIR) floorplan.tcl]
 set geometry [plan::derive]
@@ -76,3 +76,34 @@ if {$members < 256} {
 }
 puts [format "gap_blockage: %d port registers held in x %.1f to %.1f um, y %.1f to %.1f um" \
   $members $spine_x0 $spine_x1 $north_y0 $north_y1]
+
+# Hold coefficient-in's ready register, beat counter and first lane flags at the south end of the spine
+# These end the paths from coef_in_valid, which passes the counter's increment before it reaches the ready
+# register. Placed by the sequencer in the west strip, 2.87 mm from the pins, that path missed the ECO's
+# 3.1 ns budget by 0.07 ns after the ECO's repair.
+set reach 100.0
+set region [odb::dbRegion_create $block coefficient_in_port]
+odb::dbBox_create $region [expr {round($spine_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+  [expr {round($spine_x1 * $dbu)}] [expr {round(($core_y0 + $reach) * $dbu)}]
+$region setRegionType INCLUSIVE
+set patterns {coef_in_ready* load_count* {stage_lanes\[0\]*}}
+set members 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match "u_coefficient_in.*" $name]} {
+    continue
+  }
+  set local [string range $name [string length "u_coefficient_in."] end]
+  foreach pattern $patterns {
+    if {[string match $pattern $local]} {
+      $region addInst $inst
+      incr members
+      break
+    }
+  }
+}
+if {$members != 14} {
+  error "gap_blockage: $members coefficient-in control registers found for their region, 14 expected"
+}
+puts [format "gap_blockage: %d coefficient-in control registers held in x %.1f to %.1f um, y %.1f to %.1f um" \
+  $members $spine_x0 $spine_x1 $core_y0 [expr {$core_y0 + $reach}]]

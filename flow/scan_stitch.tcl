@@ -5,24 +5,26 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Move the coefficient-out port registers into their region
+# Move the port registers of both coefficient ports into their regions
 # Global placement may leave them outside, and detailed placement then legalizes them inside the region.
-set region [$block findRegion coefficient_out_port]
-if {$region eq "NULL"} {
-  error "scan_stitch: region coefficient_out_port is missing"
-}
-set fence [lindex [$region getBoundaries] 0]
-set moved 0
-foreach inst [$region getRegionInsts] {
-  set box [$inst getBBox]
-  set x [expr {min(max([$box xMin], [$fence xMin]), [$fence xMax] - [$box getDX])}]
-  set y [expr {min(max([$box yMin], [$fence yMin]), [$fence yMax] - [$box getDY])}]
-  if {$x != [$box xMin] || $y != [$box yMin]} {
-    $inst setLocation $x $y
-    incr moved
+foreach name {coefficient_out_port coefficient_in_port} {
+  set region [$block findRegion $name]
+  if {$region eq "NULL"} {
+    error "scan_stitch: region $name is missing"
   }
+  set fence [lindex [$region getBoundaries] 0]
+  set moved 0
+  foreach inst [$region getRegionInsts] {
+    set box [$inst getBBox]
+    set x [expr {min(max([$box xMin], [$fence xMin]), [$fence xMax] - [$box getDX])}]
+    set y [expr {min(max([$box yMin], [$fence yMin]), [$fence yMax] - [$box getDY])}]
+    if {$x != [$box xMin] || $y != [$box yMin]} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "scan_stitch: moved $moved of [llength [$region getRegionInsts]] registers into region $name"
 }
-puts "scan_stitch: moved $moved of [llength [$region getRegionInsts]] port registers into their region"
 
 # Collect the scan flops with their placed centres
 set flops {}
