@@ -93,7 +93,7 @@ foreach inst [$block getInsts] {
   if {![string match "u_coefficient_in.*" $name]} {
     continue
   }
-  set local [string range $name [string length "u_coefficient_in."] end]
+  set local [string map {\\ ""} [string range $name [string length "u_coefficient_in."] end]]
   foreach pattern $patterns {
     if {[string match $pattern $local]} {
       $region addInst $inst
