@@ -28,9 +28,8 @@ $(FLOW_WORK)/global_route.sha: $(RESULTS)/4_cts.odb FORCE
 
 GRT_LOG := $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/base/5_1_grt.log
 # Route globally and repair antennas; the stage stops on overflow above the limit
-# The limit is the 2 tracks that the frozen layout still overflows in the west strip beside column A,
-# an open item in signoff/pending.
-GRT_OVERFLOW_LIMIT ?= 2
+# No overflow is allowed since the coefficient-in control registers stand beside their pins.
+GRT_OVERFLOW_LIMIT ?= 0
 $(RESULTS)/5_1_grt.odb: $(FLOW_WORK)/global_route.sha
 	$(ORFS) do-5_1_grt
 	$(call write_defs,5_1_grt)
