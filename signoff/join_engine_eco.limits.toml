@@ -17,13 +17,13 @@ modes = ["func"]
 input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.3]
 
-# Cells added or moved, at most 5% of the base's 161,802 standard cells (from commit e55ed24 on)
+# Cells added or moved, at most 5% of the base's 151,087 standard cells (release 1.2, commit f7824fe on)
 # The count is taken from the base's final DEF and holds every standard cell (clock tree, tie cells and
 # antenna diodes included) but the fillers and the 24 SRAM macros.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
-max = 8090
+max = 7554
 
 # Base budgets put back into the ECO's constraints
 [[fault]]
