@@ -820,9 +820,8 @@ layouts of release 1.1, each timed at its own revision's budgets at the slow
 corner, on wires extracted as sign-off extracts them. You get the base's
 figures with ``make port-paths`` (``constraints/func.sdc``) and the ECO's
 with ``make port-paths PORT_PATHS_REVISION=eco`` (``eco/func.sdc``). The
-figures below come from the layouts of runs 23 (base) and 26 (ECO), whose
-final DEF and GDS files are the same, byte for byte, as those of the release
-run. The report, ``port_paths_base.rpt`` or ``port_paths_eco.rpt`` in the
+figures below come from the layouts of the release run of release 1.2 (run
+30). The report, ``port_paths_base.rpt`` or ``port_paths_eco.rpt`` in the
 ECO's reports folder, also lists every bit, every register that an input
 reaches, and the worst path of each port in full.
 
@@ -845,53 +844,53 @@ bits in parentheses.
      - Logic (ns)
      - Slack (ns)
    * - ``coef_in_valid``
-     - ``coef_in_ready``, band 1 west channel
-     - 4 + 14
-     - 2,568
-     - 2,664
-     - 0.623
-     - 1.916
-     - +0.418
-   * - ``coef_in_data[186]`` (all bits)
-     - ``stage_data[0][186]``, band 1 spine
-     - 1 + 0 (1 to 3 + 0)
-     - 856 (36 to 1,291)
-     - 856 (47 to 1,291)
-     - 0.533
+     - ``coef_in_ready``, band 0 spine
+     - 2 + 13
+     - 297
+     - 456
+     - 0.257
+     - 2.220
+     - +0.346
+   * - ``coef_in_data[193]`` (all bits)
+     - ``port_data[193]``, band 1 east channel
+     - 1 + 0 (1 to 2 + 0)
+     - 1,417 (146 to 1,496)
+     - 1,417 (155 to 1,604)
+     - 0.666
      - 0
-     - +2.187 (to +2.751)
+     - +2.015 (to +2.718)
    * - ``coef_out_ready``
-     - ``credits[3]``, north strip
-     - 6 + 6
-     - 1,398
+     - ``delivered[9]``, north strip
+     - 1 + 8
      - 1,573
-     - 1.082
-     - 1.082
-     - +0.793
+     - 1,588
+     - 0.271
+     - 2.034
+     - +0.590
    * - ``coef_in_ready``
-     - ``coef_in_ready``, band 1 west channel
-     - 2 + 0
-     - 2,567
-     - 2,567
-     - 1.266
+     - ``coef_in_ready``, band 0 spine
+     - 1 + 0
+     - 296
+     - 311
+     - 0.336
      - 0
-     - +1.416
+     - +2.673
    * - ``coef_out_valid``
      - ``coef_out_valid``, north strip
      - 2 + 0
-     - 1,076
-     - 1,076
-     - 1.664
+     - 1,016
+     - 1,022
+     - 1.363
      - 0
-     - +1.268
-   * - ``coef_out_data[177]`` (all bits)
-     - ``coef_out_data[177]``, north strip
-     - 2 + 0 (1 to 3 + 0)
-     - 1,452 (914 to 1,486)
-     - 1,452 (914 to 1,486)
-     - 1.496
+     - +1.554
+   * - ``coef_out_data[15]`` (all bits)
+     - ``coef_out_data[15]``, north strip
+     - 2 + 0 (1 to 2 + 0)
+     - 1,126 (920 to 1,402)
+     - 1,126 (921 to 1,402)
+     - 1.790
      - 0
-     - +0.728 (to +2.239)
+     - +0.699 (to +2.424)
 
 .. list-table:: ECO revision (3.1 ns and 3.3 ns budgets)
    :header-rows: 1
@@ -905,53 +904,53 @@ bits in parentheses.
      - Logic (ns)
      - Slack (ns)
    * - ``coef_in_valid``
-     - ``coef_in_ready``, band 1 west channel
-     - 6 + 14
-     - 2,568
-     - 2,683
-     - 0.529
-     - 1.676
-     - +0.145
-   * - ``coef_in_data[186]`` (all bits)
-     - ``stage_data[0][186]``, band 1 spine
-     - 1 + 0 (1 to 3 + 0)
-     - 856 (36 to 1,291)
-     - 856 (47 to 1,291)
-     - 0.532
+     - ``coef_in_ready``, band 0 spine
+     - 2 + 13
+     - 297
+     - 472
+     - 0.251
+     - 1.817
+     - +0.194
+   * - ``coef_in_data[193]`` (all bits)
+     - ``port_data[193]``, band 1 east channel
+     - 1 + 0 (1 to 2 + 0)
+     - 1,417 (146 to 1,496)
+     - 1,417 (155 to 1,604)
+     - 0.666
      - 0
-     - +1.592 (to +2.152)
+     - +1.416 (to +2.119)
    * - ``coef_out_ready``
-     - ``fifo_count[3]``, north strip
-     - 8 + 6
-     - 507
-     - 1,256
-     - 0.824
-     - 1.236
-     - +0.100
+     - ``credits[3]``, north strip
+     - 11 + 6
+     - 427
+     - 1,461
+     - 0.954
+     - 1.078
+     - +0.101
    * - ``coef_in_ready``
-     - ``coef_in_ready``, band 1 west channel
-     - 4 + 0
-     - 2,567
-     - 2,569
-     - 1.631
+     - ``coef_in_ready``, band 0 spine
+     - 1 + 0
+     - 296
+     - 311
+     - 0.301
      - 0
-     - +0.634
+     - +2.148
    * - ``coef_out_valid``
      - ``coef_out_valid``, north strip
-     - 2 + 0
+     - 4 + 0
+     - 742
      - 755
-     - 755
-     - 0.987
+     - 1.380
      - 0
-     - +0.724
-   * - ``coef_out_data[2]`` (all bits)
-     - ``coef_out_data[2]``, north strip
+     - +0.843
+   * - ``coef_out_data[79]`` (all bits)
+     - ``coef_out_data[79]``, north strip
      - 2 + 0 (1 to 3 + 0)
-     - 907 (461 to 1,061)
-     - 907 (461 to 1,152)
-     - 1.173
+     - 918 (551 to 1,048)
+     - 918 (551 to 1,255)
+     - 1.119
      - 0
-     - +0.481 (to +1.672)
+     - +0.583 (to +1.689)
 
 Two inputs reach more than one register. The worst slack of each group
 is given below.
@@ -967,57 +966,57 @@ is given below.
    * - ``coef_in_valid``
      - ``coef_in_ready``
      - 1
-     - +0.418
-     - +0.145
+     - +0.346
+     - +0.194
    * -
      - ``load_count``
      - 11
-     - +0.511
-     - +0.234
+     - +0.556
+     - +0.287
    * -
      - ``stage_lanes[0]``
      - 2
-     - +2.088
-     - +1.436
+     - +2.311
+     - +1.631
    * - ``coef_out_ready``
      - ``coef_out_data`` enables
      - 256
-     - +0.928
-     - +0.171
+     - +0.691
+     - +0.152
    * -
      - ``coef_out_valid``
      - 1
-     - +2.312
-     - +1.554
+     - +1.932
+     - +1.385
    * -
      - ``read_pointer``
      - 4
-     - +1.015
-     - +0.140
+     - +1.223
+     - +0.449
    * -
      - ``fifo_count``
      - 4
-     - +0.985
-     - +0.100
+     - +0.773
+     - +0.117
    * -
      - ``credits``
      - 4
-     - +0.793
-     - +0.252
+     - +0.791
+     - +0.101
    * -
      - ``delivered``
      - 10
-     - +0.793
-     - +0.848
+     - +0.590
+     - +0.324
    * -
      - ``unload_done``
      - 1
-     - +0.902
-     - +1.641
+     - +0.723
+     - +1.375
 
 The coefficient-out data and valid paths keep to the table above. They are
 buffer chains no longer than its farthest pin. Their flops take up to
-1.26 ns (base) and 0.95 ns (ECO) from clock to output instead of 0.37 ns,
+0.97 ns (base) and 0.87 ns (ECO) from clock to output instead of 0.37 ns,
 because each flop drives the first stretch of its wire itself. The other
 paths go beyond the table, and their causes follow.
 
@@ -1026,43 +1025,41 @@ paths go beyond the table, and their causes follow.
 ``coef_in_valid && coef_in_ready`` to ``load_count``. The valid input
 therefore reaches the ready register through the carry of the 11-bit
 counter, which synthesis builds as a chain of 14 gates, most of them nand
-and nor gates. The RTL is frozen, so the depth stands. The ready register,
-the 11 count registers and the two first-stage lane flags are placed
-together in band 1's west channel, near (296, 807) um and next to the
-sequencer, 2.57 mm from their pins. The sequencer reads the count
-(``load_finished`` and the status register) and drives ``load_enable`` and
-``load_restart``, and nothing holds the registers near the pins. Both
-revisions meet their budgets (the ECO after its repair, by 0.145 ns), so the
-path stands. A region at the south end of the spine beside the
-coefficient-in pins would hold these 14 registers. It would move about
-2.3 mm of wire onto register paths to and from the sequencer, which have a
-whole cycle and a few gates (about 1.3 ns at 0.55 ns/mm), and remove most of
-the 0.5 to 0.6 ns of wire and buffers from the valid input and about 1.1 ns
-of the ready output's 1.3 to 1.6 ns. That change of the base is left for a
-release that rebuilds the base for another reason, because it needs the
-base signed off again and the ECO built on it.
+and nor gates. The RTL is frozen, so the depth stands. Up to release 1.1 the
+ready register, the 11 count registers and the two first-stage lane flags
+were placed together beside the sequencer, 2.57 mm from their pins, and the
+ECO met its budget only after its repair, by 0.145 ns. With the gated banks
+the placer took them into the west strip, 2.87 mm away, and the ECO missed
+by 0.072 ns after three rounds of repair (run record Clock gating). From
+release 1.2 on, a region at the south end of the spine, at most 100 um from
+the coefficient-in pins, holds these 14 registers. About 2.3 mm of wire
+moves onto the register paths to and from the sequencer (``load_finished``,
+the status register, ``load_enable`` and ``load_restart``), which have a
+whole cycle and a few gates. The path from ``coef_in_valid`` is now 297 um
+long, and its 13 logic gates take most of it (1.8 ns in the ECO), so it
+meets 3.1 ns by 0.194 ns.
 
-``coef_in_data``. Each bit has one to three buffers before its first-stage
+``coef_in_data``. Each bit has one or two buffers before its first-stage
 register, and most of the 256 registers stand more than 0.30 mm from their
-pins, up to 1.29 mm. The first stage feeds only the second, which feeds lane
+pins, up to 1.50 mm. The first stage feeds only the second, which feeds lane
 0 and the third stage, so the placer spreads both stages over the spine and
 channels of bands 0 and 1 towards lane 0's slices. The paths meet the ECO
-budget by 1.59 ns or more, so they stand.
+budget by 1.42 ns or more, so they stand.
 
 ``coef_out_ready`` in the base. The ready input steers the 256 output
 register enables, the queue's pop (``read_pointer``, ``fifo_count``,
-``credits``) and the ``delivered`` counter, so its paths pass up to six
+``credits``) and the ``delivered`` counter, so its paths pass up to eight
 gates, where the table allows about 0.7 ns for the steering. The worst path
-ends at the read scheduler's credit counter, 1.40 mm from the east pin, and
-meets 2.5 ns by 0.793 ns, so it stands.
+ends at the ``delivered`` counter, 1.57 mm from the east pin, and meets
+2.5 ns by 0.590 ns, so it stands.
 
 ``coef_out_ready`` in the ECO. The ECO rebuilds the ``delivered`` counter's
 next-state logic (section ECO provisions), so ``unload_done`` is one gate
-from the ready input and keeps 1.641 ns. The ready input's buffer now stands
+from the ready input and keeps 1.375 ns. The ready input's buffer now stands
 at the new pin (in release 1.0 it stayed beside the old east pin, and the
 wire ran 2.1 mm east and back). The worst path goes through the queue's pop
-to ``fifo_count[3]``, 507 um from the pin, and meets 3.3 ns by 0.100 ns
-after the ECO's repair.
+to ``credits[3]``, 427 um from the pin, and meets 3.3 ns by 0.101 ns after
+the ECO's repair.
 
 Cell and area estimate
 ----------------------
@@ -1285,9 +1282,11 @@ flow bounded it at 200 um, which put a repeater every 200 to 320 um on paths
 of about 4.6 mm from the west-edge pin to the far side of the balanced tree.
 That tree had 24 to 40 levels and a mean latency of 3.45 ns at the slow
 corner, and each port path paid the 5% derates on the part of it that the
-path does not share with the mean reference. Without the bound the tree has
+path does not share with the mean reference. Without the bound the tree of release 1.1 had
 11 to 17 levels, 2,842 cells and a mean latency of 2.22 ns at the slow
-corner (1.43 ns typical, 0.99 ns fast), and the clock draws about 1 mW less.
+corner (1.43 ns typical, 0.99 ns fast), and the clock drew about 1 mW less.
+The tree of release 1.2 runs through the gated banks' 79 gates as well
+(section Power).
 The run record Clock tree depth gives the analysis.
 
 Flops are swapped for scan flops after the floorplan and stitched by location
@@ -1486,6 +1485,20 @@ act. Because ``test_mode`` also holds the gates open in a scan capture,
 faults in the enable logic are not observed by scan. The block has no
 pattern generation, and the five earlier gates work the same way.
 
+As built
+~~~~~~~~
+
+Release 1.2 (run 30) draws 59.7 mW on the workload at the typical corner,
+against 106.0 mW in release 1.1, and 12.3 mW at idle, against 53.0 mW. The
+clock takes 11.3 mW (23.6 mW before) and the registers 24.8 mW (58.5 mW).
+The saving is larger than the plan's estimate, because the tree below the
+gates lost more than 4 mW. The tree has 84 gates, 11 to 20 levels and a mean
+arrival of 2.35 ns at the slow corner, 0.13 ns later than in release 1.1,
+with the port registers within 0.121 ns of the mean (0.095 ns before). Hold
+at the fast corner is +0.037 ns after 1,487 hold buffers. The run record
+Clock gating gives the runs, and the release record gives the whole
+sign-off of both revisions.
+
 ECO provisions
 --------------
 
@@ -1495,9 +1508,9 @@ unchanged bit order and tightens the budgets of coefficient-in to 3.1 ns and
 of coefficient-out to 3.3 ns. It works on the signed-off routed database.
 The clock tree's buffers and placement, the macros, the power grid and every
 other pin stay as they are. At most 5% of the standard cells may be added or moved. The final base
-(with the shorter clock tree, from commit e55ed24 on) has 161,802 standard cells, counting the clock tree, tie
+of release 1.2 (with the gated banks) has 151,087 standard cells, counting the clock tree, tie
 cells and antenna diodes but neither fillers nor macros, so the bound, which
-sign-off holds as a goal on cells added plus cells moved, is 8,090. Moved flops keep their
+sign-off holds as a goal on cells added plus cells moved, is 7,554. Moved flops keep their
 clock leaf, and added flops join existing leaves and scan chains. The ECO must be proved
 equivalent to the frozen RTL, so no pipeline stage can be added. Logic may
 be rebuilt where the function stays the same, and the ECO rebuilds one
@@ -1514,11 +1527,11 @@ The base design is built for it:
 - The bus already runs in the north strip with tracks to spare, so the ECO
   reroutes its 258 nets west in the same strip and adds buffers there.
 - The coefficient-in data registers take their inputs through one buffer
-  and meet 3.1 ns as placed. The ready register stands in band 1's west
-  channel beside the sequencer, 2.57 mm from its pins, and its path from
-  ``coef_in_valid`` misses 3.1 ns before the ECO's repair (by 0.29 ns on the
-  layout of run 17), so the ECO repairs that path too (section Port paths as
-  built).
+  and meet 3.1 ns as placed. The ready register, the beat counter and the
+  first lane flags are held in a region at the south end of the spine,
+  beside their pins (section Port paths as built), so the path from
+  ``coef_in_valid`` through the counter's carry meets 3.1 ns in the ECO's
+  first round of repair.
 
 The ECO also rebuilds the next-state logic of ``delivered`` and
 ``unload_done`` in coefficient_out. Synthesis built the counter's increment
