@@ -60,7 +60,7 @@ Each coefficient bus runs in one order: ``data[0]`` to ``data[255]``, then
 coefficient-out from south to north on the east edge and from west to east
 on the north edge. The LEF view gives every position; the figures above are
 read from the routed layouts of both revisions in the release run of
-release 1.1 (run 27).
+release 1.2 (run 30), and they are the same as in release 1.1.
 
 Port timing
 -----------
@@ -203,11 +203,19 @@ crossings (478 for VDD and 489 for VSS in the base revision).
 
 The block's static drop limit is 3% per rail, and its drop check feeds each
 net only at those crossings. The drop in the chip's grid above them is the
-chip's share. The block uses 0.119% (1.43 mV of 1.2 V) at the workload's
-106 mW in the base revision (run 27, the release run of release 1.1), and
-0.121% in the ECO revision, so about 2.88% of the
+chip's share. The block uses 0.162% (1.95 mV of 1.2 V) at the workload's
+59.7 mW in the base revision (run 30, the release run of release 1.2), and
+0.171% in the ECO revision, so about 2.83% of the
 3% is left to the chip's grid above the crossings if the chip holds the
-whole path to the same 3%. A wider pitch, or a shift of the straps, needs a new drop check
+whole path to the same 3%.
+
+The block draws 59.7 mW on the sign-off workload (one load, acquisition and
+join of two lines, and one unload, 456 us at the typical corner) and
+12.3 mW at idle, with both clocks running, the engine configured, no join in
+progress and STATUS polled once a microsecond (base revision, run 30).
+Release 1.1 drew 106.0 mW and 53.0 mW. A line joins seldom, so the idle
+figure sets the unit's average draw. Idle power is measured by sign-off's
+power check on the idle bench alone (``make idle-power``). A wider pitch, or a shift of the straps, needs a new drop check
 before the block can be used.
 
 Keep-outs
@@ -226,11 +234,15 @@ Clocks
 
 ``clk`` is the only clock input, 158.976 MHz (6.29 ns) in functional mode and
 25 MHz in scan shift. The block's tree reaches its registers on average
-0.99 ns (fast corner), 1.43 ns (typical) and 2.22 ns (slow corner) after the
-pin, with a skew of 0.19 ns at the slow corner (sign-off's clocks check on
-the base of release 1.1). The Liberty views carry this insertion delay, so
-balance the chip's tree to it. Release 1.0 had a longer tree (3.45 ns at the
-slow corner), so a chip balanced to its views must be balanced again. The AXI clock is
+1.05 ns (fast corner), 1.52 ns (typical) and 2.35 ns (slow corner) after the
+pin, with a skew of 0.27 ns at the slow corner (sign-off's clocks check on
+the base of release 1.2). The Liberty views carry this insertion delay, so
+balance the chip's tree to it. Release 1.1 reached its registers at 2.22 ns
+and release 1.0 at 3.45 ns (slow corner), so a chip balanced to their views
+must be balanced again. Since release 1.2, 79 clock gates below the lanes'
+and correlators' own stop the registers that hold their value, so the
+block's supply current follows its activity more closely than before
+(section Power). The AXI clock is
 made inside the block (section AXI clock and phase), and there are no
 asynchronous clocks.
 
@@ -362,7 +374,9 @@ At these pins the chip must do the following:
 
 The stricter deck found no violation in either revision's GDS of release
 1.1 (run 27's layouts) or of release 1.0 (run 20's), as the run record
-Antenna data at the block's edge gives. Not checked: the nets across
+Antenna data at the block's edge gives. Neither that deck nor the survey of
+the inputs' ratios was run again on release 1.2's layouts, whose LEF antenna
+data ``make handoff`` checked in its release run. Not checked: the nets across
 the block's edge, because no chip layout exists here, and any chip-level
 antenna check with the LEF view. The partial areas and ratios that the
 abstract writer gives were compared with the routed wiring on three pins of

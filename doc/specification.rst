@@ -816,7 +816,7 @@ Port paths as built
 ^^^^^^^^^^^^^^^^^^^
 
 The tables below give the worst setup path of every coefficient port in the
-layouts of release 1.1, each timed at its own revision's budgets at the slow
+layouts of release 1.2, each timed at its own revision's budgets at the slow
 corner, on wires extracted as sign-off extracts them. You get the base's
 figures with ``make port-paths`` (``constraints/func.sdc``) and the ECO's
 with ``make port-paths PORT_PATHS_REVISION=eco`` (``eco/func.sdc``). The
@@ -1547,9 +1547,9 @@ The ECO's pin stage also moves the input buffer of ``coef_out_ready``, where
 that input branches, from the old east pin to the new one.
 
 The plan estimated about 1,000 added buffers for the 258 nets. The ECO of
-release 1.1 (run 27) adds 87 cells, 53 of them the rebuilt counter and its
-buffers, removes the counter's 27 old gates and moves 422 cells by
-sign-off's count (509 added and moved, 0.31% of the base's standard cells),
+release 1.2 (run 30) adds 164 cells, 53 of them the rebuilt counter and its
+buffers, removes the counter's 27 old gates and moves 387 cells by
+sign-off's count (551 added and moved, 0.36% of the base's standard cells),
 because most of the port buffers only had to move to the new pins.
 Integration notes, section ECO, gives the pins of both revisions.
 

@@ -304,6 +304,36 @@ default.
      - 1
      - 0
      - 2.379 mm2 of cells, 65.2%; ECO 509 cells added and moved
+   * - 28
+     - 90df5ac
+     - GDS with the gated banks (84 clock gates); ECO; sign-off's power,
+       slack, electrical and clocks checks
+     - +0.061 (sign-off); ECO -0.072 (flow, coef_in_valid)
+     - 0; ECO -0.072
+     - +0.020 (sign-off)
+     - 1
+     - 0
+     - 64%; 60.24 mW, idle 12.79 mW
+   * - 29
+     - 1e2eb5f
+     - GDS and ECO, coefficient-in control registers held at their pins
+     - +0.091; ECO +0.091, ports +0.101 (flow)
+     - 0
+     - +0.025 (flow)
+     - 0
+     - 0
+     - 151,087 cells; ECO 541 cells added and moved (its own count)
+   * - 30
+     - f7824fe
+     - Release 1.2: ``make signoff`` from a clean checkout and an empty
+       build folder, both revisions and the hand-off views
+     - base +0.089, ECO +0.091 (sign-off)
+     - base 0, ECO 0
+     - base +0.037, ECO +0.037 (sign-off)
+     - 0
+     - 0
+     - 2.309 mm2 of cells, 64.3%; 59.71 mW, idle 12.31 mW; ECO 551
+       cells added and moved
 
 Run 7 is a trial of the outline. From run 8 on, the committed floorplan is
 the freeze outline, and setup and hold are given after extraction: the flow's
@@ -335,7 +365,11 @@ run by the whole sign-off.
      - the first ECO run, 18a to 19b, 22a to 22c, 24, 26
    * - clock_tree.rst
      - 23
+   * - power.rst
+     - release 1.1's power by group, module and register bank (run 27)
+   * - clock_gating.rst
+     - 28, 29
    * - antenna.rst
      - the antenna data of the hand-off LEF and the stricter antenna deck
    * - release.rst
-     - 20, 21, 27
+     - 20, 21, 27, 30

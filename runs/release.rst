@@ -10,6 +10,210 @@ builds and reads back the hand-off views of both revisions. Both sign-offs
 record their figures in ``runs/signoff.csv``. A release is named by the
 commit that its run was made from.
 
+Release 1.2 (run 30)
+--------------------
+
+Run 30 is ``make signoff`` from a clean checkout of commit f7824fe into an
+empty build folder linked outside the checkout, with the locked limits beside
+it, on this 15-core machine. It took 1 hour 26 minutes. It is the first release with
+the gated register banks (84 clock gates), the coefficient-in control region
+at the spine's south end and the power goal of at most 75 mW, and the first
+in which ``make signoff`` also measures idle power and writes the clock-tree
+report of both revisions. The base's final DEF is the same, byte for byte,
+as that of run 29.
+
+Base revision
+^^^^^^^^^^^^^
+
+::
+
+  PASS  lock         3 of 3 items passed
+  PASS  bench        15 of 15 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  slack        39 of 39 items passed
+  PASS  clocks       13 of 13 items passed
+  PASS  power        3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  rtl          7 of 7 items passed
+        note: not a full proof: 2576 of 56231 compare points rest on 20000 random cycles
+  PASS  goals        5 of 5 items passed
+  figures: bench_join_cycles=6799 synth_cells=1.271e+05 die_area_um2=7.3129e+06
+    cell_area_um2=2.3089e+06 power_mw=59.713 setup_slack_ns=0.089464 hold_slack_ns=0.037
+  SIGNOFF PASS join_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's checks passed on the same layout: the layout check
+(utilization 64.3%, 24 macros facing their channels, halos clear, 708 pins on
+their sides, 152,898 signal nets routed, 8 chains of 2,050 and 2,051 flops),
+the slack check (setup +0.091 ns, hold +0.025 ns), and the scan shift and
+reset simulations, each with its fault run caught. The global route has no
+overflow. The clock-tree report counts 4,101 cells (4,017 buffers and
+inverters and 84 clock gates), 11 to 20 cells from the pin to a sink, and
+1,487 hold buffers were added after the tree.
+
+.. list-table:: Base, worst paths of each mode and corner (sign-off, ns)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, slow
+     - +0.089, ``s_axi_phase`` to ``axi_phase_q``
+     - +0.116, lane 1's slice 1 write data to its second inverse macro
+   * - func, typical
+     - +0.424, as at slow
+     - +0.083, as at slow
+   * - func, fast
+     - +0.626, as at slow
+     - +0.037, coefficient-in's third stage (gated) to lane 0's slice 2
+       capture register (gated)
+   * - shift, slow
+     - +15.514, ``rst_n`` to lane 0's ``unload_stage[3]``
+     - +0.116, as in func
+   * - shift, typical
+     - +17.224, as at slow
+     - +0.083, as in func
+   * - shift, fast
+     - +18.183, as at slow
+     - +0.037, as in func
+
+The fast corner's worst hold path runs between two gated banks, the case that
+the design review's case 39 raised, and the flow's hold repair met it.
+
+.. list-table:: Power at the typical corner (sign-off's power check, mW)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 27)
+     - Release 1.2 (run 30)
+   * - Workload, total
+     - 105.98
+     - 59.71
+   * - Clock
+     - 23.58
+     - 11.31
+   * - Sequential
+     - 58.49
+     - 24.77
+   * - Combinational
+     - 10.03
+     - 9.75
+   * - Macros
+     - 13.89
+     - 13.88
+   * - Leakage
+     - 0.03
+     - 0.03
+   * - Idle (``make idle-power``)
+     - 53.01
+     - 12.31
+
+Release 1.1's idle figure was measured after its release, on run 27's layout,
+with the same configuration (run record Clock gating). The split of the
+workload by module is in that record, for run 28.
+
+ECO revision
+^^^^^^^^^^^^
+
+The ECO stage built the same layout as in run 29 (final DEF sha256
+95451b0f9621bc24, equal in both runs, which were made in two different
+build folders): 258 pins moved, the ``delivered`` counter rebuilt (53 cells
+added, its 27 old gates removed), 164 cells added in all, 377 moved and 36
+resized by its own count, and 1,146 nets routed again. Its repair met every
+coefficient budget in its first round: +0.194 ns on ``coef_in_valid``,
++2.148 ns on ``coef_in_ready``, +0.101 ns on ``coef_out_ready`` and
++0.583 ns on the coefficient-out outputs.
+
+::
+
+  PASS  lock         2 of 2 items passed
+  PASS  frozen       8 of 8 items passed
+        note: pins: frozen.except allows 258 changes
+  PASS  slack        39 of 39 items passed
+  PASS  clocks       13 of 13 items passed
+  PASS  power        3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  rtl          7 of 7 items passed
+        note: not a full proof: 2551 of 56231 compare points rest on 20000 random cycles
+  PASS  goals        6 of 6 items passed
+  PASS  faults       1 of 1 items passed
+  figures: power_mw=59.694 setup_slack_ns=0.090564 hold_slack_ns=0.037032 eco_cells_changed=551
+  SIGNOFF PASS join_engine_eco: 31 passed; not applicable: rebuilt, levels, record
+
+Sign-off's frozen figures count 164 cells added, 387 moved, 36 resized and 27
+removed, and 1,172 nets routed again. Its goal on ``cells_added +
+cells_moved`` read 551 against 8,090, the bound of release 1.1's base that
+commit f7824fe still held. The bound for release 1.2's base, 5% of its
+151,087 standard cells, is 7,554, which the limits file holds from commit
+e3bb2b7 on, and 551 meets it too (0.36%). The frozen check found the ports,
+the clock tree, every pin but the 258 moved ones, the pin order, the outline
+and the TopMetal1 grid unchanged. The planted fault, the base budgets put
+back into the ECO's constraints, failed the sdc check as it must. The drop
+is 0.171%, the workload power 59.69 mW and the mean clock arrival 2.35 ns.
+
+.. list-table:: ECO, worst paths of each mode and corner (sign-off, ns)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, slow
+     - +0.091, ``s_axi_phase`` to ``axi_phase_q``
+     - +0.116, as in the base
+   * - func, typical
+     - +0.424, as at slow
+     - +0.083, as in the base
+   * - func, fast
+     - +0.626, as at slow
+     - +0.037, as in the base
+   * - shift, slow
+     - +15.514, as in the base
+     - +0.116, as in the base
+   * - shift, typical
+     - +17.224, as in the base
+     - +0.083, as in the base
+   * - shift, fast
+     - +18.183, as in the base
+     - +0.037, as in the base
+
+No coefficient port path is the worst of any mode and corner. The
+specification's section Port paths as built gives them for both revisions
+(``make port-paths`` on this run's layouts).
+
+The ECO's own checks passed on its layout: macros in place and orientation,
+the 108,006 wire and via statements of the supply nets unchanged, 16,405
+flops on their clock nets with no flop added, the eight chains whole, the
+258 pins in bus order on the north edge (and the check failed on the
+swapped-pin input, as it must), the floorplan targets with the ECO's pin
+sides (utilization 64.3%, 153,035 signal nets routed), the scan shift and
+reset simulations, the equivalence proof of the final netlist against the
+frozen RTL, and the clock-tree comparison: 4,101 cells, 84 of them clock
+gates, none changed (``runs/eco_clock_tree.txt``, from this run).
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+``make handoff``, the last step before the ECO's clock-tree report, built
+the views of both revisions from the run's layouts and read them back, with
+the antenna data on every signal pin of both LEFs (400 inputs with a gate
+area and 403 pins with a diffusion area), and the fault run failed on a LEF
+without the antenna data of ``clk``, as it must. Its timing model reports,
+which time the block without the driving cells of its inputs, read setup
++0.119 ns and hold +0.078 ns at the slow corner and setup +0.635 ns and hold
+-0.007 ns at the fast corner for the base (release 1.1: hold +0.030 ns at
+the fast corner). Sign-off's hold with the specified drivers is +0.037 ns,
+and the path behind the fast model's figure was not traced.
+
+``runs/layout.png``, ``runs/layout_eco.png`` and ``runs/congestion.png`` were
+drawn from run 30's final databases with ``make picture eco-picture`` in the
+release checkout after the run.
+
+Not run: the kit's extra DRC rules (left out of every run of this size) and
+the stricter antenna deck, which runs outside this target.
+
 Release 1.1 (run 27)
 --------------------
 
@@ -156,8 +360,11 @@ flops on their clock nets with no flop added, the eight chains whole, the
 swapped-pin input, as it must), the floorplan targets with the ECO's pin
 sides (utilization 65.3%, 163,643 signal nets routed), the scan shift and
 reset simulations, the equivalence proof of the final netlist against the
-frozen RTL, and the clock-tree comparison: 2,842 cells, none changed
-(``runs/eco_clock_tree.txt``, written again by the run).
+frozen RTL, and the clock-tree comparison: 2,842 cells, none changed. The
+run wrote ``runs/eco_clock_tree.txt`` again in its checkout, but the copy
+committed with this record carried run 24's ECO DEF sha256 (41bf42de...)
+instead of run 27's (f83ad0df...). The clock-tree lines were the same, and
+the ECO record's section Repeat of release 1.1's ECO corrects the file.
 
 Hand-off views
 ^^^^^^^^^^^^^^
