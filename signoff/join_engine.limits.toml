@@ -96,10 +96,10 @@ max = 80
 figure = "macro_area_um2"
 min = 2236000
 
-# Outline fixed at RTL freeze, 3312 x 2208 um (3:2)
+# Die of the derivative outline, 4.3% below the 7.313 mm2 of the outline fixed at RTL freeze
 [[goal]]
 figure = "die_area_um2"
-max = 7312896
+max = 7000000
 
 # Workload power at the typical corner, 29% below release 1.1's 105.98 mW
 [[goal]]
