@@ -170,7 +170,7 @@ model-check:
 	else echo "model-check: the check fails a model without the active-mask zeroing, as it must"; fi
 	rm -rf $(BUILD)/cases
 	python3 model/generate_cases.py all --folder $(BUILD)/cases > $(BUILD)/cases.log
-	diff -r -x README.rst -x 'eco_*' tests/cases $(BUILD)/cases
+	diff -r -x README.rst -x 'eco_*' -x 'area_*' tests/cases $(BUILD)/cases
 	@echo "model-check: committed cases equal the generator's"
 
 # ---------------------------------------------------------------- sign-off and own checks
@@ -286,3 +286,4 @@ include $(PROJECT_DIR)/eco/eco.mk
 
 include $(PROJECT_DIR)/handoff.mk
 include $(PROJECT_DIR)/power.mk
+include $(PROJECT_DIR)/area.mk
