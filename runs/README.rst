@@ -373,3 +373,5 @@ run by the whole sign-off.
      - the antenna data of the hand-off LEF and the stricter antenna deck
    * - release.rst
      - 20, 21, 27, 30
+   * - area.rst
+     - release 1.2's area by class, module, stage and datapath item (run 30)

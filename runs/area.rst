@@ -1,0 +1,523 @@
+Area of release 1.2
+===================
+
+The base revision of release 1.2 (run 30, commit f7824fe) places 151,087
+standard cells of 2,308,929 um2 and 24 macros of 2,236,333 um2 on a core of
+7,073,896 um2, which is 64.25% utilization. These are the figures of the
+layout check (64.3%) and of sign-off (``cell_area_um2`` 2,308,929.2,
+``placed_cells`` 151,087), so the tables below add up to them exactly. This
+record breaks the area down by class of cell, by module, by stage of the
+flow and by datapath item, with the cycles in which each item is busy in one
+rank-one update. After RTL freeze an RTL change needs a reason from a
+report, and this is the report that gives the area reasons.
+
+Every figure comes from ``make area-report``, ``make area-stages`` and
+``make area-synth`` at commit 2019dfb or later on the release run's build
+folder, read only (see What was run). Areas are the LEF footprints of the
+cells.
+
+By class
+--------
+
+Every cell is sorted by its instance name and its master into exactly one
+class, and the report stops with an error on a cell that no class or two
+classes take. Flops are nearly half of the standard cell area, and the logic
+that synthesis built is 43%. The cells that the flow adds come to 9.4%,
+tie cells not counted.
+
+.. list-table:: Release 1.2 base, final DEF of run 30
+   :header-rows: 1
+
+   * - Class
+     - Instance name
+     - Master
+     - Cells
+     - Area (um2)
+     - Share
+   * - Scan flops
+     - a synthesis register (``...$_DFF_P_``)
+     - ``sg13g2_sdfrbpq_*``
+     - 16,405
+     - 1,042,799
+     - 45.2%
+   * - Other flops and latches
+     - a synthesis register
+     - ``sg13g2_dfrbpq_*``, latches
+     - 0
+     - 0
+     -
+   * - Clock gates
+     - ``*.u_cell``
+     - ``sg13g2_slgcp_1``
+     - 84
+     - 2,591
+     - 0.1%
+   * - Datapath and control logic
+     - ``_NNN_``
+     - the library's logic cells
+     - 103,022
+     - 992,969
+     - 43.0%
+   * - Repair buffers and inverters
+     - ``rebuffer*``, ``fanout*``, ``load_slew*``, ``max_cap*``
+     - buffers, inverters
+     - 17,450
+     - 130,526
+     - 5.7%
+   * - Clock tree buffers and inverters
+     - ``clkbuf_*``
+     - buffers, inverters
+     - 4,017
+     - 62,726
+     - 2.7%
+   * - Hold buffers
+     - ``hold*``
+     - buffers, ``sg13g2_dlygate4sd*``
+     - 1,488
+     - 14,853
+     - 0.6%
+   * - Port buffers
+     - ``input*``, ``output*``, ``scan_in_buffer_*``, ``scan_out_buffer_*``
+     - buffers
+     - 701
+     - 5,162
+     - 0.2%
+   * - Scan enable buffers
+     - ``scan_en_root_*``, ``scan_en_trunk_*``, ``scan_en_leaf_*``
+     - buffers
+     - 593
+     - 4,306
+     - 0.2%
+   * - Tap cells
+     - ``TAP_*``
+     - tap cells
+     - 0
+     - 0
+     -
+   * - Tie cells
+     - any but ``spare*``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 7,229
+     - 52,465
+     - 2.3%
+   * - Antenna diodes
+     - ``ANTENNA_*``
+     - ``sg13g2_antennanp``
+     - 98
+     - 533
+     - 0.0%
+   * - Spare cells
+     - ``spare*``
+     - any cell of the library
+     - 0
+     - 0
+     -
+   * - Standard cells
+     -
+     -
+     - 151,087
+     - 2,308,929
+     - 100%
+   * - Macros
+     - ``*.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 24
+     - 2,236,333
+     -
+   * - Fill, not in utilization
+     - ``FILLER_*``
+     - fill and decap cells
+     - 183,756
+     - 1,692,231
+     -
+
+The kit's rows need no tap cells, so that class is empty, and the spare
+class is ready for the spare cells that the base is to get. Of the 7,229
+tie cells, 4,944 tie macro pins (206 on each macro: the bit mask, the BIST
+port and ``A_DLY``), each pin with a tie cell of its own, and 2,285 tie
+flop inputs. Together they take 52,465 um2, as much as 830 flops.
+
+By module
+---------
+
+A cell whose instance path names a unit is that unit's (registers, clock
+gates, macros, and the tie cells that the floorplan names after their load).
+Synthesis flattens the design, so its logic cells have no path. Each of them
+is given the unit of the nearest named cell that it drives, or failing that
+of the nearest one that drives it, as the power record does. That share is
+an estimate. At synthesis it lies within 3% of the hierarchical synthesis
+view for the lanes and the coefficient ports, and within 9% for the smaller
+units (section At synthesis). Cells that the flow
+added without a unit in their name stand in a row of their own.
+
+.. list-table:: Release 1.2 base by module, final DEF of run 30
+   :header-rows: 1
+
+   * - Module
+     - Cells by name
+     - Logic by wiring
+     - Cells
+     - Area (um2)
+     - Macros
+     - With macros (um2)
+   * - top
+     - 10
+     - 0
+     - 10
+     - 606
+     -
+     - 606
+   * - ingest
+     - 338
+     - 956
+     - 1,294
+     - 28,481
+     -
+     - 28,481
+   * - register_file
+     - 175
+     - 364
+     - 539
+     - 13,898
+     -
+     - 13,898
+   * - sequencer
+     - 86
+     - 255
+     - 341
+     - 7,689
+     -
+     - 7,689
+   * - correlator 0
+     - 1,337
+     - 1,304
+     - 2,641
+     - 48,042
+     - 4
+     - 420,764
+   * - correlator 1
+     - 1,338
+     - 1,360
+     - 2,698
+     - 48,762
+     - 4
+     - 421,484
+   * - lane 0, 1 (lane clock gate)
+     - 1, 1
+     - 4, 5
+     - 5, 6
+     - 82, 82
+     -
+     - 82, 82
+   * - lane_control 0
+     - 2,268
+     - 18,760
+     - 21,028
+     - 309,208
+     -
+     - 309,208
+   * - lane_control 1
+     - 2,272
+     - 18,687
+     - 20,959
+     - 308,695
+     -
+     - 308,695
+   * - lane_slice 0.0
+     - 1,269
+     - 7,405
+     - 8,674
+     - 122,122
+     - 2
+     - 308,483
+   * - lane_slice 0.1
+     - 1,275
+     - 7,235
+     - 8,510
+     - 121,206
+     - 2
+     - 307,567
+   * - lane_slice 0.2
+     - 1,275
+     - 7,333
+     - 8,608
+     - 121,249
+     - 2
+     - 307,610
+   * - lane_slice 0.3
+     - 1,268
+     - 7,245
+     - 8,513
+     - 121,010
+     - 2
+     - 307,371
+   * - lane_slice 1.0
+     - 1,264
+     - 7,248
+     - 8,512
+     - 120,739
+     - 2
+     - 307,100
+   * - lane_slice 1.1
+     - 1,273
+     - 7,196
+     - 8,469
+     - 120,603
+     - 2
+     - 306,964
+   * - lane_slice 1.2
+     - 1,270
+     - 7,166
+     - 8,436
+     - 120,476
+     - 2
+     - 306,837
+   * - lane_slice 1.3
+     - 1,275
+     - 7,213
+     - 8,488
+     - 121,443
+     - 2
+     - 307,804
+   * - coefficient_in
+     - 1,245
+     - 38
+     - 1,283
+     - 70,292
+     -
+     - 70,292
+   * - coefficient_out
+     - 4,478
+     - 3,248
+     - 7,726
+     - 286,140
+     -
+     - 286,140
+   * - Added by the flow
+     - 24,347
+     - 0
+     - 24,347
+     - 218,105
+     -
+     - 218,105
+   * - Total
+     -
+     -
+     - 151,087
+     - 2,308,929
+     - 24
+     - 4,545,262
+
+The two lanes hold 1,586,915 um2 of cells, 69% of the standard cell area:
+each slice about 121,000 um2 and each lane control about 309,000 um2. The
+coefficient ports take 356,432 um2 (15%), and ingest, the register file, the
+sequencer and the top 50,674 um2 (2%). The row added by the flow holds the
+repair, clock tree, hold, port, scan enable and antenna cells.
+
+Stage by stage
+--------------
+
+The report was run on the synthesized netlist and on the DEF after each
+stage of the same build. The floorplan swaps every flop for a scan flop
+(+238,122 um2) and gives every tied pin its own tie cell (20,391 cells).
+Placement then removes 13,164 of those tie cells, where a neighbouring tie
+cell serves the load, and its repair adds 17,804 buffers and inverters. The
+clock tree stage builds the tree and repairs setup and hold again, which
+leaves 354 fewer repair buffers and 390 fewer scan enable buffers and adds
+1,487 hold buffers. Routing adds antenna diodes and the routed repair one hold buffer.
+
+.. list-table:: Standard cells by stage (fill not counted)
+   :header-rows: 1
+
+   * - Stage (DEF)
+     - Cells
+     - Area (um2)
+     - Added cells
+     - Added area (um2)
+     - What changed
+   * - Synthesis (``1_2_yosys.v``)
+     - 127,102
+     - 1,858,035
+     -
+     -
+     - 16,405 flops without scan, 2 tie cells
+   * - Floorplan (``2_4_floorplan_pdn``)
+     - 143,702
+     - 2,208,464
+     - +16,600
+     - +350,430
+     - scan flops +238,122 um2; +20,391 tie cells (+147,990 um2);
+       3,791 synthesis buffers removed (-35,682 um2)
+   * - Placement (``3_place``)
+     - 146,795
+     - 2,235,433
+     - +3,093
+     - +26,969
+     - repair +17,804 cells (+132,382 um2); port buffers +701 (+5,147);
+       scan enable tree +983 (+8,640); tie cells -13,164 (-95,539); logic
+       -3,231 cells (-24,028)
+   * - Clock tree (``4_cts``)
+     - 150,988
+     - 2,308,497
+     - +4,193
+     - +73,064
+     - clock tree +4,017 (+62,726 um2); hold buffers +1,487 (+14,954);
+       repair -354 (-1,856); scan enable tree -390 (-4,335); logic -567
+       cells (+1,158 um2 by sizing)
+   * - Global route (``5_1_grt``)
+     - 151,041
+     - 2,308,786
+     - +53
+     - +288
+     - antenna diodes
+   * - Routing and routed repair (``5_route``, equal to ``6_final``)
+     - 151,087
+     - 2,308,929
+     - +46
+     - +143
+     - 45 antenna diodes (+245 um2); one hold buffer, and hold buffers
+       resized (-102 um2)
+
+From synthesis to the final layout the standard cell area grows by 24%
+(450,894 um2): 238,891 um2 for the scan flops and their sizing, 218,105 um2
+for the cells added by the flow and 52,450 um2 for the tie cells, less the
+58,552 um2 of synthesis logic that the repair removed or sized down.
+
+At synthesis
+------------
+
+The same sort of the synthesized netlist of run 30 (``1_2_yosys.v``, equal
+to ``synth/join_engine.v``) gives the module breakdown before layout. Its
+flops have no scan yet (``sg13g2_dfrbpq_1``, 49.0 um2 against 63.5 um2).
+The hierarchical view of the same synthesis run (``make synth``,
+``synth/reports/module_cells.txt``) keeps the module borders and counts
+125,839 cells against the flat netlist's 127,102, and its counts show how
+far the wiring estimate can be trusted.
+
+.. list-table:: Modules at synthesis and in the final layout (run 30)
+   :header-rows: 1
+
+   * - Module
+     - Synthesis cells
+     - Synthesis area (um2)
+     - Hierarchical view cells
+     - Final cells
+     - Final area (um2)
+   * - top
+     - 10
+     - 472
+     - 148 own, 8 in the synchronizers
+     - 10
+     - 606
+   * - ingest
+     - 1,332
+     - 24,291
+     - 1,308
+     - 1,294
+     - 28,481
+   * - register_file
+     - 557
+     - 11,578
+     - 547
+     - 539
+     - 13,898
+   * - sequencer
+     - 381
+     - 6,786
+     - 351
+     - 341
+     - 7,689
+   * - correlator 0, 1
+     - 1,866, 1,923
+     - 35,780, 36,551
+     - 2,022, 2,033
+     - 2,641, 2,698
+     - 48,042, 48,762
+   * - lane_control 0, 1
+     - 22,110, 22,157
+     - 288,455, 288,553
+     - 21,485
+     - 21,028, 20,959
+     - 309,208, 308,695
+   * - lane_slice, mean of 8
+     - 8,485
+     - 110,137
+     - 8,426
+     - 8,526
+     - 121,106
+   * - coefficient_in
+     - 1,122
+     - 53,331
+     - 1,119
+     - 1,283
+     - 70,292
+   * - coefficient_out
+     - 7,746
+     - 230,924
+     - 7,790
+     - 7,726
+     - 286,140
+   * - Added by the flow
+     - 2
+     - 15
+     -
+     - 24,347
+     - 218,105
+   * - Total
+     - 127,102
+     - 1,858,035
+     - 125,839
+     - 151,087
+     - 2,308,929
+
+The hierarchical view counts the wrappers' tie cells (32 in each SRAM
+wrapper) and the lane's own cells (63) in their modules, where the flat
+netlist has two shared tie cells. The wiring estimate lies 0.7% above the
+hierarchical view at a slice, 3% above it at a lane control and 7% below it
+at a correlator, whose read logic partly drives the lane control's fetch
+registers. The top's own 148 cells go by wiring to the units that they
+drive. The final correlators gain the tie cells of their macro pins.
+
+What was run
+------------
+
+.. code-block:: sh
+
+   R=/var/cache/join_engine/release12_build/flow/results/ihp-sg13g2/join_engine/base
+   make area-report AREA_DEF=$R/6_final.def
+   make area-stages AREA_RESULTS=$R
+   make area-synth AREA_NETLIST=$R/1_2_yosys.v
+   make area-report-fault
+
+The report reads the DEF and the LEF of the cells and the SRAM, and prints
+its progress and the tables::
+
+   area_report: 334867 components and 152925 nets from .../6_final.def
+   area_report: every one of 334867 cells is in exactly one class
+   utilization: 2,308,929 um2 of cells and 2,236,333 um2 of macros over a core of 7,073,896 um2, 64.25%
+   utilization: the classes differ from the layout check's sum by -0.0 um2
+   area_report: PASS
+
+The core is the box of the rows, as in the layout check. The module sums
+are held to the class sums, and the class sums to the layout check's sum of
+every cell but fill and decap. On ``tests/cases/area_unknown_cells.def``,
+which holds a buffer under a name that no repair step gives, a spare cell
+named like a clock gate and a master that the library does not have, the
+report fails and names all three::
+
+   area_report: unsorted cell split2 (sg13g2_buf_2): no class
+   area_report: unsorted cell spare_0.u_cell (sg13g2_slgcp_1): classes clock gates and spare cells
+   area_report: unsorted cell _000002_ (sg13g2_nand5_1): no LEF size
+   area_report: FAIL, 3 of 6 cells match no class or more than one
+
+Each run of the report on the final DEF takes about 8 seconds. Synthesis was
+not run again: the netlist and the hierarchical view are those of run 30.
+
+What was not checked
+--------------------
+
+- The split of the logic between modules rests on the wiring and is an
+  estimate. It was checked against the hierarchical view at synthesis only.
+- Areas are LEF footprints. The Liberty area of ``sg13g2_a22oi_1`` is
+  0.038 um2 smaller, so synthesis reports 504 um2 less for the same netlist.
+- The tie cells were counted, not traced to the step that removed them.
