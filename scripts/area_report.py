@@ -50,6 +50,34 @@ MODULES = [
     (r"u_(core|axi)_reset\.|u_axi_clock_gate\.|[^.]+\$_", "top"),
 ]
 MODULE_RULES = [(re.compile(pattern), label) for pattern, label in MODULES]
+SLICE = r"gen_lane\[\d+\]\.u_lane\.g_slice\[\d+\]\.u_slice\."
+CONTROL = r"gen_lane\[\d+\]\.u_lane\.u_control\."
+
+# Large datapath items by the registers that they end in, with their clock gates
+ITEMS = [
+    ("slice multiplier", 8, SLICE + r"u_multiplier\."),
+    ("slice operand registers", 8, SLICE + r"operand_[ab]\["),
+    ("slice capture registers", 8, SLICE + r"(g_macro\[\d+\]\.capture_data|g_macro\[\d+\]\.u_capture_gate)"),
+    ("slice accumulators", 8, SLICE + r"(accumulator_\w+\[|u_first_gate|u_second_gate)"),
+    ("slice x registers", 8, SLICE + r"(x_first|x_second|u_x_gate)"),
+    ("slice write data", 8, SLICE + r"(write_data\[|u_write_gate)"),
+    ("slice result", 8, SLICE + r"(result\[|u_result_gate)"),
+    ("lane_control scale multiplier", 2, CONTROL + r"u_scale_multiplier\."),
+    ("lane_control reciprocal", 2, CONTROL + r"u_reciprocal\."),
+    ("lane_control vector", 2, CONTROL + r"(vector\[|u_vector_gate)"),
+    ("lane_control y store", 2, CONTROL + r"(y_store\[|u_y_store_gate)"),
+    ("lane_control fetch word", 2, CONTROL + r"(fetch_word\[|u_fetch_gate)"),
+    ("lane_control partial sums", 2, CONTROL + r"partial_(re|im)\["),
+    ("lane_control result relay", 2, CONTROL + r"g_relay\.result_relay\["),
+    ("lane_control a and y operands", 2, CONTROL + r"(a_value|y_operand)\["),
+    ("lane_control scalar", 2, CONTROL + r"scalar\["),
+    ("coefficient_out FIFO", 1, r"u_coefficient_out\.g_entry\["),
+    ("coefficient_out column stages", 1, r"u_coefficient_out\.g_column\["),
+    ("coefficient_out port register", 1, r"u_coefficient_out\.coef_out_data\["),
+    ("coefficient_in stages 1 to 3", 1, r"u_coefficient_in\.g_stage\["),
+    ("coefficient_in port register", 1, r"u_coefficient_in\.port_(data|address)\["),
+]
+ITEM_RULES = [(label, count, re.compile(pattern)) for label, count, pattern in ITEMS]
 FLOW_ROW = "added by the flow"
 UNREACHED_ROW = "logic reaching no named cell"
 
@@ -339,6 +367,22 @@ def report(path, sizes, outputs, site_height):
     if module_cells != total_cells or abs(module_area - total_area) > 0.01:
         fail(f"the modules add up to {module_cells} cells and {module_area:.1f} um2, the classes to "
              f"{total_cells} and {total_area:.1f}")
+
+    # Sum the datapath items, each cell with the item of its own name or of the cell that it was placed by
+    items = {label: [0, 0.0] for label, _, _ in ITEMS}
+    for name, label in classes.items():
+        if label in FLOW_CLASSES or label in ("fill", "macros") or name not in owner:
+            continue
+        key = owner[name] if not module_of(name) else name
+        for item, _, pattern in ITEM_RULES:
+            if pattern.match(key):
+                items[item][0] += 1
+                items[item][1] += sizes[cells[name]]
+                break
+    rows = [[label, count, items[label][0], figure(items[label][1]), figure(items[label][1] / count)]
+            for label, count, _ in ITEMS]
+    print_table("Datapath items (logic placed by its wiring, an estimate)",
+                ["item", "instances", "cells", "area um2", "each um2"], rows)
 
     # Utilization as the layout check counts it: standard cells without fill, and macros, over the core
     if core:
