@@ -30,3 +30,22 @@ area-report-fault:
 	@[ $$(grep -c '^area_report: unsorted cell' $(BUILD)/checks/area_fault.log) = 3 ] \
 	  || { echo "area-report-fault: FAIL, the report did not name the three unknown cells"; exit 1; }
 	@echo "area-report-fault: the report fails on the three unknown cells, as it must"
+
+# Trace the cycles in which lane 0 and its slice 0 use each datapath item, in the workload's third and
+# fourth update (a column and a row update)
+PHASES_WORK := $(BUILD)/update_phases
+
+.PHONY: update-phases
+update-phases:
+	@mkdir -p $(PHASES_WORK)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
+	  --Mdir $(PHASES_WORK)/obj --top-module join_engine_tb -o bench \
+	  $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(RTL) $(BENCH_FILES) tests/update_phases.sv > $(PHASES_WORK)/build.log 2>&1 \
+	  || { tail -20 $(PHASES_WORK)/build.log; echo "update-phases: FAIL, the testbench with the trace does not build"; exit 1; }
+	$(PHASES_WORK)/obj/bench +verilator+seed+1 +test=workload +period_ns=$(PERIOD_NS) > $(PHASES_WORK)/workload.log
+	@grep -q '^BENCH PASS' $(PHASES_WORK)/workload.log || { echo "update-phases: FAIL, the workload run did not pass"; exit 1; }
+	@[ $$(grep -c '^PHASES tracing' $(PHASES_WORK)/workload.log) = 2 ] \
+	  || { echo "update-phases: FAIL, lane 0 or its slice 0 was not found"; exit 1; }
+	@grep '^PHASES' $(PHASES_WORK)/workload.log
