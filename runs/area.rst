@@ -11,10 +11,10 @@ flow and by datapath item, with the cycles in which each item is busy in one
 rank-one update. After RTL freeze an RTL change needs a reason from a
 report, and this is the report that gives the area reasons.
 
-Every figure comes from ``make area-report``, ``make area-stages`` and
-``make area-synth`` at commit 2019dfb or later on the release run's build
-folder, read only (see What was run). Areas are the LEF footprints of the
-cells.
+Every area comes from ``make area-report``, ``make area-stages`` and ``make
+area-synth`` at commit eb1d9b3 on the release run's build folder, read only,
+and the busy cycles from ``make update-phases`` at commit a350156 on the RTL
+of f7824fe (see What was run). Areas are the LEF footprints of the cells.
 
 By class
 --------
@@ -478,6 +478,176 @@ at a correlator, whose read logic partly drives the lane control's fetch
 registers. The top's own 148 cells go by wiring to the units that they
 drive. The final correlators gain the tie cells of their macro pins.
 
+Datapath items and the lane schedule
+------------------------------------
+
+A lane runs one rank-one update every 53 cycles, against the limit of 80,
+and the window from the last column read to the first write-back takes 24
+cycles, which is its limit (specification, section Lane schedule). The
+table gives the area of each large item of the final layout and the cycles
+of one update in which it works. An item is the registers of its RTL name
+with their clock gate and the logic that the wiring places by them, so the
+multipliers include their product registers and the accumulators the adder
+tree of the add stage. At synthesis the three arithmetic blocks come within
+1% of the hierarchical view.
+
+Phases are those of lane control's counter, 0 to 52, with the read commands
+at 0 to 14 and the write commands at 38 to 52. A slice acts on a command
+three cycles after its phase (lane control's command register, the slice's
+relay and the add stage's register), so its events appear three phases
+later, and the last of them fall into the first phases of the next update.
+Busy cycles count the cycles in which an arithmetic item forms a result that
+the update uses, or in which a register holds a value still to be read.
+
+.. list-table:: Large datapath items in one rank-one update (run 30 area; phases from the workload run)
+   :header-rows: 1
+   :widths: 22 6 10 10 30 10 12
+
+   * - Item
+     - Count
+     - Area each (um2)
+     - Area, all (um2)
+     - Used at phases
+     - Busy (of 53)
+     - Free (of 53)
+   * - Slice complex multiplier, four 16 x 16 products
+     - 8
+     - 47,063
+     - 376,503
+     - products taken at 7 to 22 (read pass) and 39 to 54 (write pass)
+     - 32
+     - 21: 23 to 38 in the window, 2 to 6
+   * - Slice capture registers, two of 64 bits
+     - 8
+     - 8,194
+     - 65,549
+     - the register of the group's macro loads at 4 to 18 and 39 to 53,
+       every second cycle, and each column is used for two cycles
+     - 32 in one register, 0 in the other
+     - the other register in every update
+   * - Slice accumulators, first and second row, 36-bit complex
+     - 8
+     - 23,405
+     - 187,242
+     - first at 7 to 22 and 39 to 54; second at 8 to 23 in column updates
+       only
+     - first 32; second 16 (column update) or 0 (row update)
+     - first 21; second 37 or 53
+   * - Lane control scale multiplier, 16 x 20 complex
+     - 2
+     - 57,134
+     - 114,267
+     - operands at 33 to 47, every second cycle; each z_k launched for two
+       cycles, 35 to 50
+     - 16, for 8 products
+     - 37, which hold the reciprocal's 25 to 33
+   * - Reciprocal, nine stages with six real multipliers
+     - 2
+     - 91,915
+     - 183,830
+     - input at 24, one stage a cycle at 25 to 33, r read until 48
+     - 1 for each stage, 9 in all
+     - 52 for each stage's multiplier
+   * - Lane control vector, 8 x 32 bits
+     - 2
+     - 43,878
+     - 87,755
+     - filled at 26 to 29 (four words before a column update) or 26 to 27
+       (two words before a row update) of the update before, read at 3 to 18
+     - 46
+     - 7: 19 to 25
+   * - Lane control y store, 8 x 32 bits
+     - 2
+     - 31,794
+     - 63,587
+     - written at 7 to 21 (column update) or 11 to 25 (row update), read at
+       24 (row update) and 33 to 47
+     - 41 (column), 37 (row)
+     - 12 or 16: 48 to 6 or 10
+   * - Coefficient-out FIFO, 11 x 256 bits
+     - 1
+     - 179,333
+     - 179,333
+     - none; written in the unload only
+     - 0
+     - 53
+   * - Coefficient-out column stages, 3 x 256 bits
+     - 1
+     - 53,276
+     - 53,276
+     - none; used in the unload only
+     - 0
+     - 53
+   * - Coefficient-in stages 1 to 3, 3 x 264 bits
+     - 1
+     - 50,674
+     - 50,674
+     - none; used in the load only
+     - 0
+     - 53
+
+The slices' other registers are smaller: the write data (10,976 um2 each
+with the write-back adders) loads eight times an update at 40 to 54, the
+result register (7,928 um2) eight or nine times, the x registers (7,844
+um2) once or twice, and the operand registers (5,901 um2) on every cycle,
+of which the 32 of the multiplier count.
+
+The following is what the schedule leaves free. Each observation is a
+possible reason for an RTL change. Such a change goes through the design
+review first, and its area and timing are measured on a layout.
+
+- Every update leaves 27 of its 80 cycles unused, 3,456 cycles in a joining
+  line at two lanes. A slice multiplier at half rate would need 16 more
+  cycles in each pass, 32 in all, so the spare cycles do not pay for it.
+- The slice multipliers stand idle for 21 cycles of each update, 16 of them
+  in the window, where the lane waits for the denominator. The window is
+  full, so nothing can be added between the last column read and the first
+  write-back.
+- The reciprocal (25 to 33) and the scale multiplier (34 to 49) never work
+  in the same cycle, and each of the reciprocal's multipliers forms one
+  product in an update. Sharing them needs wider operands than the scale
+  multiplier's 16 x 20 bits (the reciprocal forms a 16 x 26-bit product and
+  takes 17-bit operands) and a multiplexer on paths inside the window.
+- The scale multiplier forms one z_k every second cycle. Two real
+  multipliers used over two cycles would keep that rate at about half the
+  area, but the first z_k would come one cycle later, inside the full
+  window, unless its operand and r arrive one cycle earlier.
+- Only one capture register of a slice is used in an update, because a
+  lane's group lies in one of the slice's two macros, and the other
+  register is idle for half the join. One register per slice would do if
+  the macros' outputs were selected ahead of it, which puts the select into
+  the SRAM read path (specification, section SRAM read path). That is about
+  half of 65,549 um2.
+- The second accumulator works only in the read pass of a column update.
+- The coefficient stages and the FIFO, with their port registers about
+  343,000 um2, never work during an update, and the lanes' arithmetic never
+  works during the load and the unload. The slices already reuse their
+  write data and result registers for the load and the unload.
+
+The phases were read from ``lane_control.sv`` and ``lane_slice.sv`` and
+then traced in the workload run with ``make update-phases``, which binds
+``tests/update_phases.sv`` into lane 0 and its slice 0 and prints the phases
+of the third and fourth update (a column and a row update)::
+
+   PHASES column update, control read command: 0-14/2
+   PHASES column update, control write command: 38-52/2
+   PHASES column update, control reciprocal input: 24
+   PHASES column update, control scale operand: 33-47/2
+   PHASES column update, slice capture 0: 0 4-18/2 39-51/2
+   PHASES column update, slice capture 1: none
+   PHASES column update, slice first accumulator: 0 7-21/2 39-51/2
+   PHASES column update, slice second accumulator: 8-22/2
+   PHASES row update, slice second accumulator: none
+   PHASES row update, control y store partial: 11-25/2
+
+The listed event is the load of a register, so an accumulator that loads
+at 7 and adds up to 21 holds its sum until the x registers take it at 22.
+Three things are inferred from the RTL and were not traced: the
+reciprocal's stage timing from its input at 24, the multiplier products
+taken by the write-back of the second row, and the idle coefficient stages
+during an update, which follow from the sequencer (LOAD is refused while a
+join runs, and the unload starts once every lane has finished).
+
 What was run
 ------------
 
@@ -488,6 +658,7 @@ What was run
    make area-stages AREA_RESULTS=$R
    make area-synth AREA_NETLIST=$R/1_2_yosys.v
    make area-report-fault
+   make update-phases
 
 The report reads the DEF and the LEF of the cells and the SRAM, and prints
 its progress and the tables::
@@ -512,6 +683,9 @@ report fails and names all three::
 
 Each run of the report on the final DEF takes about 8 seconds. Synthesis was
 not run again: the netlist and the hierarchical view are those of run 30.
+``make update-phases`` builds the testbench in Verilator with the trace
+bound in (23 seconds at four threads) and runs only the workload, which
+passed (``BENCH PASS``, ``FIGURE update_cycles 53``).
 
 What was not checked
 --------------------
@@ -521,3 +695,8 @@ What was not checked
 - Areas are LEF footprints. The Liberty area of ``sg13g2_a22oi_1`` is
   0.038 um2 smaller, so synthesis reports 504 um2 less for the same netlist.
 - The tie cells were counted, not traced to the step that removed them.
+- The busy cycles were traced in one column and one row update of lane 0
+  and slice 0, in the workload only. The other slices receive the same
+  commands, and lane 1 runs the same schedule, but neither was traced.
+- The savings named under the free cycles are estimates from this record's
+  areas. No changed RTL was built.
