@@ -19,6 +19,7 @@ CLASSES = [
     ("other flops and latches", REGISTER, r"sg13g2_(dfrbpq?|dlh\w*|dll\w*)_\d+"),
     ("clock gates", r"\S+\.u_cell", r"sg13g2_s?lgcp_\d+"),
     ("datapath and control logic", r"_\d+_", LOGIC),
+    ("ECO logic", r"eco_\w+", LOGIC),
     ("repair buffers and inverters", r"(rebuffer|fanout|load_slew|max_cap)\d+", REPEATER),
     ("clock tree buffers and inverters", r"clkbuf_\w+", REPEATER),
     ("hold buffers", r"hold\d+", DELAY),
@@ -32,7 +33,7 @@ CLASSES = [
     ("fill", r"FILLER_\d+_\d+", r"sg13g2_(fill|decap)_\d+"),
 ]
 CLASS_RULES = [(name, re.compile(instance), re.compile(master)) for name, instance, master in CLASSES]
-FLOW_CLASSES = {"repair buffers and inverters", "clock tree buffers and inverters", "hold buffers",
+FLOW_CLASSES = {"ECO logic", "repair buffers and inverters", "clock tree buffers and inverters", "hold buffers",
                 "port buffers", "scan enable buffers", "tap cells", "tie cells", "antenna diodes",
                 "spare cells", "fill"}
 
@@ -391,7 +392,8 @@ def report(path, sizes, outputs, site_height):
         print()
         print(f"utilization: {figure(standard_area)} um2 of cells and {figure(sums['macros'][1])} um2 of "
               f"macros over a core of {figure(core)} um2, {100 * total_area / core:.2f}%")
-        print(f"utilization: the classes differ from the layout check's sum by {total_area - layout_area:.1f} um2")
+        difference = total_area - layout_area
+        print(f"utilization: the classes differ from the layout check's sum by {abs(difference) if abs(difference) < 0.05 else difference:.1f} um2")
 
 
 # Compare the classes of several stages
