@@ -5,14 +5,13 @@ The base revision of release 1.2 (run 30, commit f7824fe) places 151,087
 standard cells of 2,308,929 um2 and 24 macros of 2,236,333 um2 on a core of
 7,073,896 um2, which is 64.25% utilization. These are the figures of the
 layout check (64.3%) and of sign-off (``cell_area_um2`` 2,308,929.2,
-``placed_cells`` 151,087), so the tables below add up to them exactly. This
-record breaks the area down by class of cell, by module, by stage of the
-flow and by datapath item, with the cycles in which each item is busy in one
-rank-one update. After RTL freeze an RTL change needs a reason from a
-report, and this is the report that gives the area reasons.
+``placed_cells`` 151,087), and the tables below add up to them exactly.
+After RTL freeze an RTL change needs a reason from a report. This record is
+the report that gives the reasons of area, with the cycles in which each
+large datapath item works in a rank-one update.
 
 Every area comes from ``make area-report``, ``make area-stages`` and ``make
-area-synth`` at commit eb1d9b3 on the release run's build folder, read only,
+area-synth`` at commit 9cc186a on the release run's build folder, read only,
 and the busy cycles from ``make update-phases`` at commit a350156 on the RTL
 of f7824fe (see What was run). Areas are the LEF footprints of the cells.
 
@@ -58,6 +57,12 @@ tie cells not counted.
      - 103,022
      - 992,969
      - 43.0%
+   * - ECO logic
+     - ``eco_*``
+     - the library's logic cells
+     - 0
+     - 0
+     -
    * - Repair buffers and inverters
      - ``rebuffer*``, ``fanout*``, ``load_slew*``, ``max_cap*``
      - buffers, inverters
@@ -132,7 +137,9 @@ tie cells not counted.
      -
 
 The kit's rows need no tap cells, so that class is empty, and the spare
-class is ready for the spare cells that the base is to get. Of the 7,229
+class is ready for the spare cells that the base is to get. The ECO logic
+class holds the counter that the ECO revision rebuilds, so the report also
+sorts that revision's DEF (section What was run). Of the 7,229
 tie cells, 4,944 tie macro pins (206 on each macro: the bit mask, the BIST
 port and ``A_DLY``), each pin with a tie cell of its own, and 2,285 tie
 flop inputs. Together they take 52,465 um2, as much as 830 flops.
@@ -653,12 +660,13 @@ What was run
 
 .. code-block:: sh
 
-   R=/var/cache/join_engine/release12_build/flow/results/ihp-sg13g2/join_engine/base
+   R=<run 30 build>/flow/results/ihp-sg13g2/join_engine/base
    make area-report AREA_DEF=$R/6_final.def
    make area-stages AREA_RESULTS=$R
    make area-synth AREA_NETLIST=$R/1_2_yosys.v
    make area-report-fault
    make update-phases
+   make area-report AREA_DEF=<run 30 build>/eco/results/ihp-sg13g2/join_engine/eco/6_final.def
 
 The report reads the DEF and the LEF of the cells and the SRAM, and prints
 its progress and the tables::
@@ -666,7 +674,7 @@ its progress and the tables::
    area_report: 334867 components and 152925 nets from .../6_final.def
    area_report: every one of 334867 cells is in exactly one class
    utilization: 2,308,929 um2 of cells and 2,236,333 um2 of macros over a core of 7,073,896 um2, 64.25%
-   utilization: the classes differ from the layout check's sum by -0.0 um2
+   utilization: the classes differ from the layout check's sum by 0.0 um2
    area_report: PASS
 
 The core is the box of the rows, as in the layout check. The module sums
@@ -681,8 +689,12 @@ report fails and names all three::
    area_report: unsorted cell _000002_ (sg13g2_nand5_1): no LEF size
    area_report: FAIL, 3 of 6 cells match no class or more than one
 
-Each run of the report on the final DEF takes about 8 seconds. Synthesis was
-not run again: the netlist and the hierarchical view are those of run 30.
+On the ECO revision's final DEF of the same run the report gives 151,224
+standard cells of 2,310,250 um2 and 64.27%, 137 cells more than the base
+(the ECO adds 164 and removes 27), with the 53 cells of the rebuilt counter
+(606 um2) as ECO logic. Each run of the report on a final DEF takes about 8
+seconds. Synthesis was not run again: the netlist and the hierarchical view
+are those of run 30.
 ``make update-phases`` builds the testbench in Verilator with the trace
 bound in (23 seconds at four threads) and runs only the workload, which
 passed (``BENCH PASS``, ``FIGURE update_cycles 53``).
