@@ -64,7 +64,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 $(FLOW_WORK)/floorplan.sha: $(NETLIST) FORCE
 	@$(STAMP) $@ $(NETLIST) $(FLOW_SDC) $(FLOW_COMMON) flow/tracks.tcl flow/layers.tcl \
-	  flow/scan_swap.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl
+	  flow/floorplan_steps.tcl flow/scan_swap.tcl flow/ties.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl
 
 $(RESULTS)/2_floorplan.odb: $(FLOW_WORK)/floorplan.sha
 	@mkdir -p $(RESULTS)
