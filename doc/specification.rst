@@ -1499,6 +1499,187 @@ at the fast corner is +0.037 ns after 1,487 hold buffers. The run record
 Clock gating gives the runs, and the release record gives the whole
 sign-off of both revisions.
 
+Area
+----
+
+The block's next tape-out is a derivative for cost-driven distribution-point
+units, with a smaller die and a base that can take a metal-only fix. Its die
+must not exceed 7,000,000 um2, a sign-off limit of this specification that
+replaces the outline of RTL freeze (7,312,896 um2), and the routed base must
+fill its core to 66% within 0.5 points (65.5 to 66.5%, counted as in section
+Floorplan at RTL freeze). Function, ports, macros, LANES = 2, precision,
+scan, the timing targets and the power goal stay as they are.
+
+Release 1.2 places 2.309 mm2 of standard cells (sign-off's cell area of run
+30), which fill 64.3% of the core of 7.094 mm2. The run record Area gives
+the breakdown of that layout by module and class and the busy cycles of every
+large datapath item. Its main items are:
+
+.. list-table:: Release 1.2 by class (final DEF of run 30)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - mm2
+   * - Scan flops
+     - 16,405
+     - 1.043
+   * - Logic
+     - 103,022
+     - 0.993
+   * - Repair buffers and inverters
+     - 17,450
+     - 0.131
+   * - Clock tree and clock gates
+     - 4,101
+     - 0.065
+   * - Tie cells
+     - 7,229
+     - 0.052
+   * - Hold buffers
+     - 1,488
+     - 0.015
+   * - Port, scan enable buffers and antenna diodes
+     - 1,392
+     - 0.010
+
+At synthesis the ten complex multipliers take 0.492 mm2, the slices' own
+logic and registers 0.501 mm2, lane control's own 0.271 mm2, the two
+reciprocals 0.178 mm2 and ``coefficient_out`` 0.229 mm2.
+
+Changes
+~~~~~~~
+
+Two changes recover area without changing a result bit or a cycle.
+
+**Shared memory ties.** The tie repair of the floorplan gives every tied
+macro pin a tie cell of its own: 206 for each macro (the 64 bit-mask pins
+high, the BIST port and the delay select), 4,944 cells of 7.26 um2 in all,
+and the placement repair shares ties among standard cells only (eight loads
+to a tie) and splits shared macro ties again. A floorplan step now ties
+eight neighbouring pins of one macro to one tie cell, the library's fanout
+limit, and keeps those nets from the repair, which leaves 648 (0.031 mm2
+recovered). Ties carry no switching, so timing, power and scan are
+unchanged.
+
+**Complex products from three multiplications.** Each complex multiplier
+(eight slices at 16 x 16 bits, and lane control's scale multiplier at 16 x
+20 bits in each lane) formed (a + jb)(c + jd) as four registered real
+products. It now registers three, k1 = a(c + d), k2 = d(a + b) and
+k3 = c(b - a), each one bit wider than a plain product so that the most
+negative operands stay exact, and the caller forms the real part k1 - k2 and
+the imaginary part k1 + k3 in its next stage, as its adder trees did with the
+four products. The slices register the operand sums beside their operands, so
+the pre-adders stay out of the multiply stage. Lane control registers the
+sums of y in the same way and adds the parts of r in the multiply stage,
+since r comes from the reciprocal's last register. Every result appears in
+the same cycle as before: the read pass (16 cycles), the window (24 cycles,
+asserted by ``window_limit``) and the write pass (13 cycles) are unchanged,
+and the update stays at 53 of its 80 cycles (``update_limit``).
+
+At synthesis (slow corner, same script) the ten multipliers fall from
+0.492 to 0.408 mm2, while the slices grow by 0.035 mm2 and lane control by
+0.009 mm2 with the operand sums, so the netlist loses 0.033 mm2 and 3,251
+cells. The estimate's worst path through the multiply stage goes from
++0.008 ns to +0.120 ns. Each slice holds 6 more flops (35
+more operand flops, 29 fewer product flops) and each lane control
+15 fewer, which the stitch spreads over the chains. One product less
+switches in each multiplier, so power falls a little.
+
+Other items were read and left:
+
+- The read and write passes hold the 27 spare cycles of the update, but each
+  slice multiplier is busy in every cycle of both passes (a column is two
+  products of the slice's two rows). A multiplier at half rate would take
+  16 + 13 more cycles, 82 in all, over the limit of 80.
+- The reciprocals work inside the window, which uses all of its 24 cycles, so
+  an iterative reciprocal has no cycle to take.
+- A shallower output FIFO would change when ``coef_out_valid`` falls under
+  back-pressure, which the interface fixes.
+
+Flow settings are unchanged apart from the tie step. The area record gives
+the cells that placement repair, the clock tree and hold repair add, before
+and after.
+
+Outline
+~~~~~~~
+
+The die is the 3:2 rectangle at which the routed base, spare cells
+included, fills 66% of the core:
+
+- core area = (routed cell area + 2.236 mm2 of macros) / 0.66,
+- die = core plus the 20 um inset on each side, width = 1.5 x height,
+- the core a whole number of rows (3.78 um) and sites (0.48 um).
+
+A trial of release 1.2's RTL at 3235.36 x 2156.8 um (6.978 mm2, core of 560
+rows and 6,657 sites, 6.751 mm2) routed without overflow and met timing at
+sign-off (setup +0.067 ns, hold +0.022 ns) at 67.2% utilization (2.303 mm2
+of cells). With the new multipliers the placed and globally routed cells came
+to 2.250 mm2 on the same outline (0.052 mm2 less, more than at synthesis
+because less repair buffering was needed), and with the shared ties and about
+0.02 mm2 of spare cells the outline comes to about 66.3%. That outline, 560
+rows high, is the largest 3:2 rectangle on the grid within 7,000,000 um2 (561
+rows give 7,001,700 um2), so the two changes must recover at least 0.07 mm2.
+
+.. list-table:: Derivative outline
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Derivative
+   * - Die
+     - 3312 x 2208 um, 7.313 mm2
+     - 3235.36 x 2156.8 um, 6.978 mm2
+   * - Core (rows)
+     - 3272 x 2168 um
+     - 3195.36 x 2116.8 um
+   * - North strip
+     - 120 um
+     - 120 um
+   * - Bands
+     - 512 um, channels 234.44 um
+     - 499.2 um, channels 221.64 um
+   * - West strip
+     - 140 um
+     - 140 um
+   * - Gap between columns A and B
+     - 40 um between halos
+     - 40 um between halos
+   * - Spine
+     - 598.56 um
+     - 521.92 um
+   * - East strip
+     - 80 um
+     - 80 um
+
+The width comes out of the spine. The west strip and the gap between columns
+A and B carry the correlators' traffic between the two bands of a lane, and
+the east strip column C's, and each was widened after a global-route overflow
+(section Floorplan at RTL freeze). The spine carries ``lane_control``, the
+coefficient-in stages and the coefficient-out column stages. At 521.92 um it
+is 13% narrower, while lane control loses part of its scale multiplier. The
+height comes out of the four channels, 12.8 um each. The pins stay on their
+sides: error ingest, AXI4-Lite, clocks, reset and scan on the west edge,
+coefficient-in on the south edge under the spine, coefficient-out on the
+east edge within 250 um of the north-east corner in the base. The TopMetal1
+straps keep their pitch of 75.6 um from x = 20 um, and the Metal5 macro grid
+follows the macros.
+
+Spare cells
+~~~~~~~~~~~
+
+The base carries about 1% of its standard cells as spares for metal-only
+fixes: groups of common gates (two-input nand and nor, inverters, buffers,
+and-or-invert, a two-input mux) and scan flops, spread evenly over the rows of
+the lane channels, the spine, the coefficient units and the west strip. Their
+inputs are tied, their outputs are left open, and every spare is under
+dont_touch. The spare flops are made before the clock tree with their clock
+pins on the free ``clk`` net, so the tree drives them within its fanout
+limit, and are set dont_touch once the tree is built. They are stitched into
+the eight scan chains with only D tied, and the chains stay balanced within
+one flop. The spares count in the utilization. The ECO revision leaves them
+in place and unchanged. The integration notes list them by type and place.
+
 ECO provisions
 --------------
 
