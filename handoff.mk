@@ -135,14 +135,20 @@ $(HANDOFF_VIEW)_slow.spef $(HANDOFF_VIEW)_fast.spef &: $(HANDOFF_WORK)/spef.sha
 HANDOFF_MODEL_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(corner).sha)
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).lib)
 
+# Minimum delays of core-clock inputs after the mean arrival of clk at the block's registers (ns), which
+# the integration notes ask of the chip; each model session fails where hold is missed with them
+HANDOFF_MIN_INPUT_DELAYS ?= coef_in_data* 0.010
+
 $(HANDOFF_MODEL_STAMPS): $(HANDOFF_WORK)/model_%.sha: $(HANDOFF_VIEW)_%.spef $(HANDOFF_WORK)/model.sdc FORCE
 	@$(STAMP) $@ $(HANDOFF_ODB) $(HANDOFF_VIEW)_$*.spef $(HANDOFF_WORK)/model.sdc flow/config.mk tools/tools.mk \
-	  scripts/handoff_model.tcl
+	  scripts/handoff_model.tcl -- "min_input_delays=$(HANDOFF_MIN_INPUT_DELAYS)"
 
 $(HANDOFF_LIBS): $(HANDOFF_VIEW)_%.lib: $(HANDOFF_WORK)/model_%.sha
 	@echo "handoff: writing the $* timing model"
 	$(call handoff_session,handoff_model,model_$*,CORNERS=$* HANDOFF_SPEF=$(HANDOFF_VIEW)_$*.spef \
-	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model.sdc HANDOFF_LIB=$@ HANDOFF_LIBRARY=$(TOP)_$(HANDOFF_REVISION)_$*)
+	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model.sdc HANDOFF_LIB=$@.new HANDOFF_LIBRARY=$(TOP)_$(HANDOFF_REVISION)_$* \
+	  HANDOFF_MIN_INPUT_DELAYS="$(HANDOFF_MIN_INPUT_DELAYS)")
+	@mv $@.new $@
 	@grep '^handoff_model' $(call HANDOFF_LOG,model_$*)
 
 # Write the abstract and the netlist with supply connections
