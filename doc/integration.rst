@@ -69,7 +69,8 @@ The chip's logic must meet the outside part of every budget, counted from the
 mean arrival of ``clk`` at the block's registers, which the Liberty view
 carries. Each input is assumed to be driven by sg13g2_buf_4 or stronger, and
 each output to see at most 20 fF. Every minimum delay is 0, so an input must
-not change before the ``clk`` edge at the block's registers.
+not change before the ``clk`` edge at the block's registers. The
+coefficient-in data needs more at the fast corner (section Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +269,9 @@ the driving-cell lines, with that corner's extracted parasitics. The target
 then reads every view back and fails if one is missing or unreadable: the GDS
 into KLayout, the LEF and both Liberty models into the timer, where their
 pins must agree, and the netlists linked against the cell, SRAM and block
-views. Take the views of the revision that matches the chip's floorplan:
+views. Each model session also times the block with sharp edges at its
+inputs and the minimum input delays of the next section, and fails if hold
+is missed. Take the views of the revision that matches the chip's floorplan:
 base with the precoder east of the block, ECO with it above.
 
 .. list-table::
@@ -292,6 +295,50 @@ base with the precoder east of the block, ECO with it above.
    * - SDC
      - Constraints of the functional and shift modes, with the budgets of the
        revision
+
+Hold at the coefficient-in data pins
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At the fast corner, ``coef_in_data[255:0]`` must not change at the pins
+until 0.010 ns after the mean arrival of ``clk`` at the block's registers,
+even with the sharpest edge that the chip drives. Every other input keeps
+the minimum delay of 0.
+
+The coefficient-in input registers (``u_coefficient_in.port_data``) are
+clocked about 0.12 ns after the mean arrival at the fast corner, and the pin
+nets carry up to 0.15 pF of wire to the input buffers. On
+``coef_in_data[233]`` the fast Liberty view's hold arc (``hold_rising`` on
+``clk``) is 0.937 ns for a falling data edge with sharp edges on both pins.
+That is the register's clock latency of 1.150 ns, plus its hold time of
+-0.100 ns, less the 0.113 ns from the pin to its D input. Sign-off meets
+hold on these pins because its constraints drive every input from
+``sg13g2_buf_4``. That driver takes 0.033 ns into the pin's load, and its
+slower edge adds 0.024 ns in the wire and the input buffer. Without a
+driver, five of the base's data pins miss hold, so a chip that drives them
+with a stronger cell, or from a short wire, needs the delay above.
+
+.. list-table:: Fast-corner hold on ``coef_in_data[233]`` (ns)
+   :header-rows: 1
+
+   * - Input at the pin
+     - Base
+     - ECO
+   * - ``sg13g2_buf_4``, minimum delay 0 (sign-off)
+     - +0.048
+     - +0.048
+   * - Sharp edge, minimum delay 0
+     - -0.007
+     - -0.008
+   * - Sharp edge, minimum delay 0.010
+     - +0.003
+     - +0.002
+
+The fast Liberty view carries these arcs, so a chip that times hold against
+the view finds the requirement itself. The minimum delay is for budgeting the
+port before the chip's timing is run. The figures are from release 1.2's
+layouts, by sign-off's fast corner and by the model sessions of
+``make handoff``. Release 1.1 did not need the delay, because its
+coefficient-in registers were clocked at the mean arrival.
 
 The SDC of each mode sources the sign-off command's helper for the mean
 clock arrival (``at_mean_arrival``), so a timer that reads it needs that
