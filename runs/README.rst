@@ -373,3 +373,5 @@ run by the whole sign-off.
      - the antenna data of the hand-off LEF and the stricter antenna deck
    * - release.rst
      - 20, 21, 27, 30
+   * - model_hold.rst
+     - the hold of release 1.2's fast timing model, on run 30's layouts

@@ -204,8 +204,10 @@ without the antenna data of ``clk``, as it must. Its timing model reports,
 which time the block without the driving cells of its inputs, read setup
 +0.119 ns and hold +0.078 ns at the slow corner and setup +0.635 ns and hold
 -0.007 ns at the fast corner for the base (release 1.1: hold +0.030 ns at
-the fast corner). Sign-off's hold with the specified drivers is +0.037 ns,
-and the path behind the fast model's figure was not traced.
+the fast corner). Sign-off's hold with the specified drivers is +0.037 ns.
+The fast model's figure was traced after the release to the coefficient-in
+data pins, which need a minimum input delay without those drivers (record
+Hold of the fast timing model).
 
 ``runs/layout.png``, ``runs/layout_eco.png`` and ``runs/congestion.png`` were
 drawn from run 30's final databases with ``make picture eco-picture`` in the
