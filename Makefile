@@ -275,8 +275,20 @@ signoff: feed-points
 	$(MAKE) clock-tree-report CLOCK_TREE_REVISION=eco
 
 # Measure the base layout's power on the idle bench alone
-idle-power: $(FINAL_GDS)
+idle-power: idle-design-check $(FINAL_GDS)
 	signoff run signoff/join_engine_idle.toml --only power --out $(SIGNOFF_OUT)/idle
+
+# Write the idle bench's design description from design.json (committed, made by this rule)
+# The power check takes its workload from the bench that a description names, so the idle run needs a
+# description of its own, which must follow every other change to design.json.
+IDLE_DESIGN := tests/idle_design.json
+.PHONY: idle-design idle-design-check
+
+idle-design:
+	python3 scripts/idle_design.py design.json $(IDLE_DESIGN)
+
+idle-design-check:
+	python3 scripts/idle_design.py --check design.json $(IDLE_DESIGN)
 
 # ---------------------------------------------------------------- ECO revision
 

@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+# Idle bench design description
+
+import argparse
+import json
+import sys
+
+IDLE_BENCH = {
+    "top": "join_engine_idle_tb",
+    "files": ["tests/idle_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": ["+test=idle"],
+}
+NOTE = "written by scripts/idle_design.py from design.json; edit design.json or the script, not this file"
+
+
+def fail(message):
+    print(f"idle_design: FAIL, {message}")
+    sys.exit(1)
+
+
+def read_json(path):
+    try:
+        with open(path) as stream:
+            return json.load(stream)
+    except OSError as error:
+        fail(f"cannot read {path} ({error.strerror})")
+    except json.JSONDecodeError as error:
+        fail(f"{path} is not JSON ({error})")
+
+
+# Take every key of the design's description, with the idle bench in place of the testbench
+def describe(design):
+    if "generated" in design:
+        fail("the design's description already has a 'generated' key")
+    if "bench" not in design:
+        fail("the design's description has no bench")
+    idle = {"generated": NOTE}
+    idle.update(design)
+    idle["bench"] = IDLE_BENCH
+    return idle
+
+
+def render(description):
+    return json.dumps(description, indent=2) + "\n"
+
+
+# Compare a written description with the one the design gives, key by key
+def check(expected, path):
+    found = read_json(path)
+    with open(path) as stream:
+        text = stream.read()
+    keys = sorted(set(expected) | set(found))
+    differing = [key for key in keys if expected.get(key) != found.get(key)]
+    for key in differing:
+        print(f"idle_design: {path} differs from design.json in '{key}'")
+    if differing:
+        fail(f"{path} is not the one that design.json gives; run make idle-design")
+    if text != render(expected):
+        fail(f"{path} holds the same keys in another layout; run make idle-design")
+    print(f"idle_design: PASS, {path} equals design.json in all {len(keys) - 2} keys but the bench")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write or check the idle bench's design description")
+    parser.add_argument("design", help="the design's description (design.json)")
+    parser.add_argument("output", help="the idle bench's description")
+    parser.add_argument("--check", action="store_true", help="compare the output with what it would be")
+    arguments = parser.parse_args()
+    expected = describe(read_json(arguments.design))
+    if arguments.check:
+        check(expected, arguments.output)
+        return
+    with open(arguments.output, "w") as stream:
+        stream.write(render(expected))
+    print(f"idle_design: wrote {arguments.output} from {arguments.design}")
+
+
+if __name__ == "__main__":
+    main()
