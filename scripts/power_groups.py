@@ -17,6 +17,7 @@ REGISTER = re.compile(r"sg13g2_s?dfr")
 REPEATER = re.compile(r"sg13g2_(buf|inv)_\d+$")
 ACTIVITY = re.compile(r'set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 TOLERANCE = 0.005
+MIN_QUIET = 3
 
 
 def fail(message):
@@ -194,19 +195,34 @@ def clock_pin_power(instances, rates):
             continue
         if all(rates.get(f"{name}.{pin}", 0.0) < 1e3 for pin in ("D", "Q", "SCD")):
             quiet[cell].append(internal)
+    # Price a type with fewer than MIN_QUIET quiet registers from its whole family (all drive strengths).
+    # The kit's typical Liberty gives the clock pins of sg13g2_sdfrbpq_1 and _2 the same internal power
+    # tables to 0.1%, and the gated banks leave few registers on the free clock with quiet data.
+    families = defaultdict(list)
+    for cell, values in quiet.items():
+        families[family(cell)].extend(values)
     per_type = {}
-    for cell, values in sorted(quiet.items()):
+    for cell in sorted({cell for cell, *parts in instances.values() if REGISTER.match(cell)}):
+        values = quiet.get(cell, [])
+        source = "registers with quiet data pins"
+        if len(values) < MIN_QUIET:
+            values = families.get(family(cell), [])
+            source = f"{family(cell)}* registers with quiet data pins ({len(quiet.get(cell, []))} of its own)"
+        if not values:
+            fail(f"no register of type {cell} or of its family has quiet data pins")
         per_type[cell] = statistics.median(values)
         print(f"power_groups: {cell} clock pin {per_type[cell] * 1e6:.3f} uW at {clock_rate / 2e6:.3f} MHz, "
-              f"median of {len(values)} registers with quiet data pins")
+              f"median of {len(values)} {source}")
     split = {}
     for name, (cell, internal, switching, leakage) in instances.items():
         if REGISTER.match(cell):
-            if cell not in per_type:
-                fail(f"no register of type {cell} has quiet data pins")
             part = per_type[cell] * rates.get(f"{name}.CLK", 0.0) / clock_rate
             split[name] = min(part, internal)
     return split
+
+
+def family(cell):
+    return re.sub(r"_\d+$", "_", cell)
 
 
 def print_table(title, rows, total):
