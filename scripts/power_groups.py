@@ -287,7 +287,7 @@ def breakdown(folder, eco):
     if abs(total * 1e3 - reported) > TOLERANCE * reported:
         fail(f"the groups add up to {total * 1e3:.3f} mW against power_mw {reported:.3f} mW")
     print("power_groups: PASS")
-    return instances, split
+    return instances, split, rates
 
 
 # Registers of each bank by name, below the scope of its module
@@ -308,6 +308,15 @@ BANK_REGISTERS = {
                       "saturation", "port_write", "macro_enable", "g_two_macros.read_macro",
                       "g_two_macros.capture_macro"],
 }
+# Names that release 1.2 gave the gated banks, which the bind file counts by their release 1.1 names
+RENAMED = [
+    (r"fifo_data\[(\d+)\]", r"g_entry[\1].entry_data"),
+    (r"column_data\[(\d+)\]", r"g_column[\1].stage_data"),
+    (r"stage_data\[0\]", "port_data"),
+    (r"stage_data\[(\d+)\]", r"g_stage[\1].data"),
+    (r"capture\[(\d+)\]", r"g_macro[\1].capture_data"),
+    (r"stage_address", "port_address g_stage[1].address g_stage[2].address g_stage[3].address"),
+]
 BANK_LINE = re.compile(r"^BANK join_engine_tb\.dut\.(\S+?)\.u_bank_loads\.\S+ (\S+) flops (\d+) ticks (\d+) "
                        r"loads (\d+) changes (\d+|-)$")
 
@@ -316,18 +325,22 @@ def register_base(name):
     return name.split("$")[0]
 
 
+def bank_names(bank):
+    names = list(BANK_REGISTERS.get(bank, [bank]))
+    for pattern, replacement in RENAMED:
+        if re.fullmatch(pattern, bank):
+            names += re.sub(pattern, replacement, bank).split()
+            break
+    return names
+
+
 def bank_matches(bank, scope, base):
     local = base[len(scope) + 1:]
-    names = BANK_REGISTERS.get(bank)
-    if names is None:
-        if "[" in bank:
-            return local.startswith(bank + "[") or local == bank
-        names = [bank]
-    return any(local == entry or local.startswith(entry + "[") for entry in names)
+    return any(local == entry or local.startswith(entry + "[") for entry in bank_names(bank))
 
 
 # Price every bank of the bind file's workload run from the power report
-def banks(log, instances, split):
+def banks(log, instances, split, rates):
     lines = []
     cycles = None
     with open_input(log) as run:
@@ -366,43 +379,50 @@ def banks(log, instances, split):
             print(f"power_groups: {scope} {bank}: {width} flops in the RTL, {len(members)} in the netlist")
         power = sum(sum(instances[name][1:]) for name in members)
         clock = sum(split[name] for name in members)
-        rows.append((scope, bank, width, len(members), int(ticks), int(loads),
+        gated = sum(rates.get(f"{name}.CLK", 0.0) for name in members) / rates["clk"] * cycles / max(len(members), 1)
+        rows.append((scope, bank, width, len(members), int(ticks), gated, int(loads),
                      None if changes == "-" else int(changes), power, clock))
 
     # Merge the same bank of every slice, lane and correlator
+    # The savings count against the edges that the registers' clock pins still get in sign-off's activity,
+    # which the gates of release 1.2 leave at a fraction of the bind file's ticks.
     merged = {}
-    for scope, bank, width, netlist, ticks, loads, changes, power, clock in rows:
+    for scope, bank, width, netlist, ticks, gated, loads, changes, power, clock in rows:
         kind = re.sub(r"gen_lane\[\d\]", "gen_lane[*]", re.sub(r"g_slice\[\d\]", "g_slice[*]", scope))
-        entry = merged.setdefault((kind, bank), [0, 0, 0, 0, 0.0, 0.0, 0.0, 0.0, set(), 0])
+        entry = merged.setdefault((kind, bank), [0, 0, 0, 0, 0.0, 0.0, 0.0, 0.0, set(), 0, 0.0])
+        edges = max(gated, 1.0)
         entry[0] += width
         entry[1] += netlist
         entry[2] += ticks
         entry[3] += loads
         entry[4] += power
         entry[5] += clock
-        entry[6] += clock * (1 - loads / ticks)
-        entry[7] += clock * (1 - (changes if changes is not None else loads) / ticks)
+        entry[6] += clock * max(0.0, 1 - loads / edges)
+        entry[7] += clock * max(0.0, 1 - (changes if changes is not None else loads) / edges)
         entry[8].add(scope)
         entry[9] += 0 if changes is None else changes
+        entry[10] += gated
 
     print()
-    print(f"Register banks in the workload ({cycles} cycles); shares of clocked cycles; power in mW")
-    print(f"  {'module':36s} {'bank':20s} {'flops':>6s} {'netl.':>6s} {'clocked':>8s} {'loads':>7s} "
+    print(f"Register banks in the workload ({cycles} cycles); clocked and gated as shares of all cycles, "
+          f"loads and changes of clocked cycles; power in mW")
+    print(f"  {'module':36s} {'bank':20s} {'flops':>6s} {'netl.':>6s} {'clocked':>8s} {'gated':>7s} {'loads':>7s} "
           f"{'changes':>8s} {'power':>7s} {'clock':>7s} {'saving':>7s} {'bound':>7s}")
     total_saving = 0.0
     total_bound = 0.0
     for (kind, bank), entry in sorted(merged.items(), key=lambda item: -item[1][5]):
-        width, netlist, ticks, loads, power, clock, saving, bound, scopes, changes = entry
+        width, netlist, ticks, loads, power, clock, saving, bound, scopes, changes, gated = entry
         count = len(scopes)
         changed = "-" if bank == "control" and kind.endswith(("u_control", "u_correlator", "u_ingest")) \
             else f"{100 * changes / ticks:7.1f}%"
+        gated_share = f"{100 * gated / count / cycles:6.1f}%" if netlist else "-"
         print(f"  {kind:36s} {bank:20s} {width:6d} {netlist:6d} {100 * ticks / count / cycles:7.1f}% "
-              f"{100 * loads / ticks:6.1f}% {changed:>8s} {power * 1e3:7.3f} {clock * 1e3:7.3f} "
+              f"{gated_share:>7s} {100 * loads / ticks:6.1f}% {changed:>8s} {power * 1e3:7.3f} {clock * 1e3:7.3f} "
               f"{saving * 1e3:7.3f} {bound * 1e3:7.3f}")
         total_saving += saving
         total_bound += bound
     print(f"power_groups: clock-pin saving at the RTL's load shares {total_saving * 1e3:.3f} mW, "
-          f"at the change shares {total_bound * 1e3:.3f} mW")
+          f"at the change shares {total_bound * 1e3:.3f} mW, against the edges of sign-off's activity")
 
 
 def main():
@@ -411,9 +431,9 @@ def main():
     parser.add_argument("--eco", help="sign-off output folder of the ECO revision, for its total")
     parser.add_argument("--banks", help="log of the workload run with the bank counters bound")
     arguments = parser.parse_args()
-    instances, split = breakdown(arguments.folder, arguments.eco)
+    instances, split, rates = breakdown(arguments.folder, arguments.eco)
     if arguments.banks:
-        banks(arguments.banks, instances, split)
+        banks(arguments.banks, instances, split, rates)
 
 
 if __name__ == "__main__":
