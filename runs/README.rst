@@ -366,7 +366,8 @@ run by the whole sign-off.
    * - clock_tree.rst
      - 23
    * - power.rst
-     - release 1.1's power by group, module and register bank (run 27)
+     - release 1.1's power by group, module and register bank (run 27), and
+       release 1.2's register banks after gating (run 30)
    * - clock_gating.rst
      - 28, 29
    * - antenna.rst

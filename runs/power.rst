@@ -553,6 +553,10 @@ Clock-pin part of a register
   register gets that figure scaled by the toggle rate of its own CLK pin,
   capped at its internal power. This is an estimate. The rest of the
   internal power and the switching power of its output are its data part.
+  A cell type with fewer than three such registers takes the median of its
+  whole family (``sg13g2_sdfrbpq_*``) instead, because the kit's typical
+  Liberty gives the clock pins of both drive strengths the same internal
+  power tables to 0.1%.
 
 Modules
   A cell with a hierarchical name belongs to that module. A cell without
@@ -600,3 +604,300 @@ What was not checked
   sign-off power check will give the real figure.
 - The bank counts come from the RTL simulation, not from the netlist. The
   clock gate cell is modelled in the bind file as a latch and an AND.
+
+Register banks after gating (release 1.2)
+-----------------------------------------
+
+Release 1.2 (run 30, commit f7824fe) gates the banks chosen above and draws
+59.71 mW. Its register clock pins take 19.66 mW, against 54.94 mW in
+release 1.1. The clock before gating is the bank's parent clock (the free
+clock, a lane's or a correlator's) in the bind file's run. The table gives
+each bank's clock after gating, as the share
+of all workload cycles in which its registers' clock pins still get an edge
+in sign-off's activity of run 30. A gated bank loads at every edge that
+its gate passes, so that share is also its load share after gating. The
+bound is the clock-pin power that a gate on the bank's changes could still
+save, counted against those edges.
+
+.. list-table:: Register banks of release 1.2 in the workload run (72,506 cycles; power in mW, both lanes or both correlators summed)
+   :header-rows: 1
+
+   * - Module
+     - Bank
+     - Flops
+     - Clocked before gating
+     - Clocked after gating
+     - Changes
+     - Clock pins
+     - Bound
+   * - coefficient-out
+     - ``fifo_data[0]`` to ``[10]``
+     - 2,816
+     - 100%
+     - 0.1% each
+     - 0.1%
+     - 0.02
+     - 0
+   * - coefficient-out
+     - ``coef_out_data``
+     - 256
+     - 100%
+     - 100%
+     - 1.4%
+     - 1.75
+     - 1.72
+   * - coefficient-out
+     - ``column_data[1]`` to ``[3]``
+     - 768
+     - 100%
+     - 0.7 to 1.4%
+     - 0.7 to 1.4%
+     - 0.05
+     - 0
+   * - coefficient-out
+     - request stages, valid, counters
+     - 87 (85 placed)
+     - 100%
+     - 100%
+     - 0.0 to 1.4%
+     - 0.58
+     - 0.57
+   * - coefficient-in
+     - ``stage_data[0]`` (``port_data``)
+     - 256
+     - 100%
+     - 100%
+     - 1.4%
+     - 1.75
+     - 1.72
+   * - coefficient-in
+     - ``stage_data[1]`` to ``[3]``
+     - 768
+     - 100%
+     - 0.7 to 1.4%
+     - 0.7 to 1.4%
+     - 0.05
+     - 0
+   * - coefficient-in
+     - address, lanes, load count, ready
+     - 56
+     - 100%
+     - 26 to 100%
+     - 0.0 to 1.4%
+     - 0.20
+     - 0.19
+   * - lane slice
+     - ``capture[0]``, ``capture[1]``
+     - 1,024
+     - 20.6%
+     - 3.2%
+     - 15.4%
+     - 0.22
+     - 0
+   * - lane slice
+     - ``operand_a``, ``operand_b``
+     - 512
+     - 20.6%
+     - 20.6%
+     - 91.5%, 31.6%
+     - 0.72
+     - 0.28
+   * - lane slice
+     - multiplier products
+     - 1,024
+     - 20.6%
+     - 20.6%
+     - 79.9%
+     - 1.44
+     - 0.29
+   * - lane slice
+     - ``accumulator_first``
+     - 576
+     - 20.6%
+     - 5.6%
+     - 22.0%
+     - 0.22
+     - 0.04
+   * - lane slice
+     - ``accumulator_second``
+     - 576
+     - 20.6%
+     - 1.4%
+     - 5.9%
+     - 0.06
+     - 0.01
+   * - lane slice
+     - ``x_first``, ``x_second``
+     - 512
+     - 20.6%
+     - 0.5%
+     - 1.7%
+     - 0.02
+     - 0.01
+   * - lane slice
+     - ``write_data``
+     - 512
+     - 20.6%
+     - 3.5%
+     - 17.1%
+     - 0.12
+     - 0
+   * - lane slice
+     - ``result``
+     - 544
+     - 20.6%
+     - 3.7%
+     - 17.2%
+     - 0.14
+     - 0.01
+   * - lane slice
+     - relays, ``port_address``, control
+     - 672
+     - 20.6%
+     - 20.6%
+     - 67.7 to 90.9%
+     - 0.93
+     - 0.15
+   * - lane control
+     - ``vector``, ``fetch_word``
+     - 768
+     - 20.6%
+     - 1.1%
+     - 5.1%
+     - 0.06
+     - 0
+   * - lane control
+     - ``y_store``
+     - 512
+     - 20.6%
+     - 2.8%
+     - 13.2%
+     - 0.10
+     - 0
+   * - lane control
+     - ``scalar``
+     - 256
+     - 20.6%
+     - 20.6%
+     - 31.7%
+     - 0.36
+     - 0.25
+   * - lane control
+     - ``partial_re``, ``partial_im``
+     - 576
+     - 20.6%
+     - 20.6%
+     - 18.0%
+     - 0.81
+     - 0.66
+   * - lane control
+     - ``result_relay``
+     - 544
+     - 20.6%
+     - 20.6%
+     - 18.0%
+     - 0.76
+     - 0.63
+   * - lane control
+     - control (reciprocal, scale multiplier, sequence)
+     - 1,300
+     - 20.6%
+     - 20.6%
+     - 
+     - 1.79
+     - 
+   * - correlator
+     - ``capture``
+     - 512
+     - 81.6%
+     - 81.6%
+     - 21.3%
+     - 2.40
+     - 1.89
+   * - correlator
+     - ``sum``
+     - 256
+     - 81.6%
+     - 81.6%
+     - 60.1%
+     - 1.42
+     - 0.57
+   * - correlator
+     - sample, control
+     - 136
+     - 81.6%
+     - 81.6%
+     - 13.9%
+     - 0.70
+     - 0.31
+   * - ingest
+     - ``head_beat``, ``spare_beat``, ``expected``, ``sample_data`` and its tags
+     - 271
+     - 100%
+     - 100%
+     - 11.3%
+     - 1.52
+     - 1.35
+   * - ingest
+     - control
+     - 41
+     - 100%
+     - 100%
+     - 
+     - 0.27
+     - 
+
+The gated banks now take their clock in 0.1 to 5.6% of the cycles, close to
+their change shares of the lane's or the port's cycles, and their clock pins
+sum to 1.05 mW. The banks priced here take 18.45 mW of the 19.66 mW. The
+rest is in the sequencer, the register file and the reset synchronizers,
+which the bind file does not count. At the change shares, a gate on every
+bank could still save 10.6 mW, against 45.8 mW in release 1.1. Most of it is
+in the correlator capture and sum registers (2.5 mW), the two port
+registers of the coefficient buses (3.4 mW), the lane control's
+``partial`` and ``result_relay`` (1.3 mW) and ingest (1.4 mW). Every ungated
+bank shows the same clocked share in the bind file's run and in sign-off's
+activity.
+
+The pricing stopped on run 28's report, which has no ``sg13g2_sdfrbpq_2``
+register with quiet data pins on the free clock. Run 30's report has one,
+so the pricing ran there, but it took that one register's figure and found
+none of the gated banks' registers, which release 1.2 renamed
+(``g_entry[N].entry_data``, ``port_data``, ``g_stage[N].data``,
+``g_column[N].stage_data``, ``g_macro[N].capture_data``). Commits a65ef7c and
+501e77b take the family's median for a type with fewer than three quiet
+registers, match the new names and count the savings against the edges
+after gating. On run 30's report the clock pins then price at 6.821 uW for
+both types (60 and 61 registers), 19.661 mW in all (19.659 mW before).
+
+Run, at commit 501e77b:
+
+.. code-block:: sh
+
+   make bank-loads SIGNOFF_POWER=<run 30 output>/whole
+
+It printed 168 bank lines with BENCH PASS over 72,506 cycles, and
+``power_groups: PASS`` at 59.713 mW. The same script on run 27's report, with
+the bind file's run on commit f83b5e7's RTL, gave the release 1.1 savings
+above again (27.372 and 45.784 mW). The loads column of the earlier table
+is left out here, because the bind file's enables are those of release
+1.1's RTL and do not follow the new gates.
+
+Idle bench description
+----------------------
+
+``tests/idle_design.json`` is now written by ``make idle-design`` from
+``design.json``, and ``make idle-power`` stops first when the committed copy
+differs. It differed from ``design.json`` only in the bench and the new
+``generated`` key. With a copy that drops ``rtl/reciprocal.sv`` from the
+file list, the check failed, as it must::
+
+   idle_design: tests/idle_design.json differs from design.json in 'files'
+   idle_design: FAIL, tests/idle_design.json is not the one that design.json gives; run make idle-design
+
+Sign-off's power check on the idle bench with the written description
+(``signoff run signoff/join_engine_idle.toml --only power``, on run 30's base
+DEF and GDS copied into the build folder, commit 2c9b775) gave 12.314 mW, as
+in the release run. ``make idle-power`` itself was not run, because it
+rebuilds the base layout first.
+
