@@ -366,7 +366,8 @@ run by the whole sign-off.
    * - clock_tree.rst
      - 23
    * - power.rst
-     - release 1.1's power by group, module and register bank (run 27)
+     - release 1.1's power by group, module and register bank (run 27), and
+       release 1.2's register banks after gating (run 30)
    * - clock_gating.rst
      - 28, 29
    * - antenna.rst
@@ -375,3 +376,5 @@ run by the whole sign-off.
      - 20, 21, 27, 30
    * - area.rst
      - release 1.2's area by class, module, stage and datapath item (run 30)
+   * - model_hold.rst
+     - the hold of release 1.2's fast timing model, on run 30's layouts
