@@ -77,7 +77,7 @@ place: $(RESULTS)/3_place.odb
 
 $(FLOW_WORK)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/pins.tcl flow/gap_blockage.tcl flow/scan_stitch.tcl \
-	  flow/timing.tcl
+	  flow/timing.tcl flow/spares.tcl
 
 # Time the placement before and after a trial setup and hold repair, which the clock tree stage repeats
 $(RESULTS)/3_place.odb: $(FLOW_WORK)/place.sha

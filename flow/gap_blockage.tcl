@@ -107,3 +107,6 @@ if {$members != 14} {
 }
 puts [format "gap_blockage: %d coefficient-in control registers held in x %.1f to %.1f um, y %.1f to %.1f um" \
   $members $spine_x0 $spine_x1 $core_y0 [expr {$core_y0 + $reach}]]
+
+# Place the spare cells, fixed, before the placer fills the rows around them
+source [file join $::env(FLOW_DIR) spares.tcl]
