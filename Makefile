@@ -286,3 +286,4 @@ include $(PROJECT_DIR)/eco/eco.mk
 
 include $(PROJECT_DIR)/handoff.mk
 include $(PROJECT_DIR)/power.mk
+include $(PROJECT_DIR)/spares.mk
