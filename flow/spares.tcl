@@ -40,10 +40,10 @@ foreach {function master_name high} $group_cells {
 }
 
 # Collect the areas: band channels, west strip beside them, spine, and the coefficient ports' regions
-# The global route has about one track of margin. With groups in the west strip beside the macro rows, where
-# all of the strip's vertical traffic passes, it came out 2 tracks short, one of them beside band 1's lower
-# row. With groups in the north strip east of the spine, along which the base's coefficient-out bus runs to
-# its pins, it came out 1 track short there. Neither takes spares.
+# The global route has about one track of margin here, and of four arrangements tried only this one routed
+# without overflow. The west strip takes spares only beside the channels, because beside the macro rows all
+# of its vertical traffic passes in the strip. The north strip east of the spine takes none, because the
+# base's coefficient-out bus runs along it to the east pins.
 proc region_box {block name} {
   set region [$block findRegion $name]
   if {$region eq "NULL"} {
