@@ -18,7 +18,10 @@ and moved ready buffer, and the antenna data of the hand-off LEF were
 reviewed the same way after their first runs and before the release run of
 release 1.1, and gave cases 30 to 36. The clock gating of the register
 banks was reviewed the same way from its plan (the specification's section
-Power) before the RTL changed, and gave cases 37 to 42. Any later change of the
+Power) before the RTL changed, and gave cases 37 to 42. The derivative
+outline, its area recovery and the spare cells were reviewed the same way
+from the specification's section Area, before the RTL and the outline
+changed, and gave cases 43 to 47. Any later change of the
 architecture gets the same review before it is built, and its cases are
 added here.
 
@@ -411,6 +414,52 @@ added here.
        group table is the rounded release 1.1 breakdown, and the run record
        Power of release 1.1 gives it to 0.01 mW.
      - Run record Power of release 1.1, sign-off's power check of release 1.2
+   * - 43
+     - The 66.5% ceiling is not shown to hold. The layout check divides by the
+       core that the rows fill (6,750,845 um2 on the derivative outline, one
+       row less than 560 x 6,657 sites), the recovery compares a routed
+       figure with a globally routed one, and the spares' area is not
+       stated, so 2.250 + 0.019 - 0.031 + 0.020 mm2 would read 66.57%,
+       and 561 rows exceed the die limit.
+     - Medium
+     - The section names the layout check's basis and its core. The outline
+       is fixed only from a routed base with the spares in, and the spares'
+       count, mix and ties are stated.
+     - Layout check of the routed base with spares, release run
+   * - 44
+     - Lane control's scale multiplier adds the parts of r in its own stage,
+       because r comes from the reciprocal's last register, so that stage
+       is deeper than the slices', and its slack is not given.
+     - Medium
+     - Lane control's multiply stage is reported on its own from the flow's
+       and sign-off's paths. Should it bind, the sum of r's parts is
+       registered beside r.
+     - Flow's timing after the tree and after routing, sign-off's slack
+   * - 45
+     - The ECO's 5% bound still reads 7,554 from release 1.2's 151,087
+       cells, while the derivative base has about 145,000, so an ECO of
+       7,400 added and moved cells would pass at 5.1%. A spare that the
+       legalizer shifts counts as moved.
+     - Low
+     - The bound is taken again from the derivative base's final DEF. The
+       spares are placed FIXED, so no legalization moves them.
+     - ECO sign-off's goals and frozen check
+   * - 46
+     - The section gives no macro positions for the derivative core, and the
+       RTL-freeze table's column C position lies outside it. The status
+       section still gives the old die limit.
+     - Low
+     - The derivative's macro positions and regions are listed, and the
+       status section gives the new limit.
+     - Layout check, macro placement report
+   * - 47
+     - "Only D tied" leaves the spare flops' reset pin unstated, and the
+       chain lengths of release 1.2 (2,050 or 2,051) change with the spares
+       and the new multipliers.
+     - Low
+     - The spare flops' reset pin is tied inactive, and the chain lengths
+       are stated from the routed base.
+     - Scan shift simulation, layout check's chain count
 
 The testbench runs (``+test=NAME``) are described with the testbench. Every
 check in the last column has run. The twelve testbench runs pass, and the

@@ -501,7 +501,8 @@ outline grows, because two lanes place 2.33 mm2 of cells, not the 1.9 mm2 of
 the estimate.
 
 The outline is a sign-off limit of this specification: the die area must
-not exceed 7,312,896 um2 (3312 x 2208 um). Both revisions are held to it,
+not exceed 7,312,896 um2 (3312 x 2208 um) in releases 1.0 to 1.2, and the
+derivative outline of section Area replaces it. Both revisions are held to it,
 since the ECO keeps the outline. The limit is derived from the utilization
 target of 66%, counted as cells and macros over the core with a 10 um halo
 kept clear around every macro, and from the placed cell area:
@@ -558,11 +559,11 @@ entries are left to the placer, because their 0.18 mm2 would not fit there.
    * - Gap between columns A and B
      - 60 um between macro edges
    * - Spine
-     - 3272 - 140 - 60 - 80 - 3 x 804.48 = 598.56 um between halos
+     - 3272 - 140 - 40 - 80 - 3 x 804.48 = 598.56 um between halos
    * - East strip
      - 80 um
    * - Macro x in columns A, B, C (core)
-     - 150, 994.48, 2417.52 um
+     - 150, 994.48, 2397.52 um
    * - Macro rows of band b (core y)
      - bottom row MX from 512b + 10 um, top row R0 from 512b + 383.22 um
 
@@ -1506,8 +1507,10 @@ The block's next tape-out is a derivative for cost-driven distribution-point
 units, with a smaller die and a base that can take a metal-only fix. Its die
 must not exceed 7,000,000 um2, a sign-off limit of this specification that
 replaces the outline of RTL freeze (7,312,896 um2), and the routed base must
-fill its core to 66% within 0.5 points (65.5 to 66.5%, counted as in section
-Floorplan at RTL freeze). Function, ports, macros, LANES = 2, precision,
+fill its core to 66% within 0.5 points (65.5 to 66.5%). Utilization is the
+layout check's: standard cells without fill, spares included, plus the
+macros, over the core that the rows fill (6,750,845 um2 on the derivative
+outline). Function, ports, macros, LANES = 2, precision,
 scan, the timing targets and the power goal stay as they are.
 
 Release 1.2 places 2.309 mm2 of standard cells (sign-off's cell area of run
@@ -1658,7 +1661,12 @@ the east strip column C's, and each was widened after a global-route overflow
 (section Floorplan at RTL freeze). The spine carries ``lane_control``, the
 coefficient-in stages and the coefficient-out column stages. At 521.92 um it
 is 13% narrower, while lane control loses part of its scale multiplier. The
-height comes out of the four channels, 12.8 um each. The pins stay on their
+height comes out of the four channels, 12.8 um each. Columns A, B and C
+stand at x = 150, 994.48 and 2320.88 um from the core's west edge, band b's
+bottom macro row (MX) at 499.2b + 10 um and its top row (R0) at
+499.2b + 370.42 um from the core's south edge, snapped to the placement
+grid. The coefficient-out register region covers the north strip above the
+spine, x from 1809 to 2331 um of the die. The pins stay on their
 sides: error ingest, AXI4-Lite, clocks, reset and scan on the west edge,
 coefficient-in on the south edge under the spine, coefficient-out on the
 east edge within 250 um of the north-east corner in the base. The TopMetal1
@@ -1740,9 +1748,9 @@ Status
 The engine is built with two lanes. RTL freeze is declared: the RTL, the
 reference model and the testbench were complete and passing when the first
 full pass of the layout reached a routed database and GDS, and the outline is
-fixed from that pass's placed cell area at 3312 x 2208 um (7.313 mm2), which
-sign-off holds as a limit on the die area (section Floorplan at RTL
-freeze). From here on an RTL change needs a
+fixed from that pass's placed cell area at 3312 x 2208 um (7.313 mm2). The
+derivative outline of section Area replaces it, and sign-off holds its die to
+at most 7,000,000 um2. From here on an RTL change needs a
 reason from a report, a review or a failing test. The per-unit estimates
 above are kept as the plan's, and section First synthesis gives the counts
 that replaced them. The routed pass, its whole sign-off run and what is still
