@@ -409,19 +409,22 @@ module lane_control #(
   end
 
   // Denominator input: x at the joiner's row (column update) or y at its column (row update)
-  logic [31:0] y_store [8];
-  logic [31:0] a_value;
-  logic [31:0] y_operand;
-  logic [2:0]  entry_column;
-  logic [2:0]  partial_column;
-  logic [2:0]  z_column;
-  logic [31:0] joiner_value;
-  logic [3:0]  entry_offset;
-  logic [3:0]  partial_offset;
-  logic [3:0]  z_offset;
-  logic        take_entry;
-  logic        take_partial;
-  logic        take_z_operand;
+  logic [31:0]        y_store [8];
+  logic [31:0]        a_value;
+  logic [31:0]        y_next;
+  logic signed [15:0] y_operand_re;
+  logic signed [16:0] y_operand_sum;
+  logic signed [16:0] y_operand_difference;
+  logic [2:0]         entry_column;
+  logic [2:0]         partial_column;
+  logic [2:0]         z_column;
+  logic [31:0]        joiner_value;
+  logic [3:0]         entry_offset;
+  logic [3:0]         partial_offset;
+  logic [3:0]         z_offset;
+  logic               take_entry;
+  logic               take_partial;
+  logic               take_z_operand;
   logic signed [35:0] partial_total_re;
   logic signed [35:0] partial_total_im;
   logic signed [23:0] y_rounded_re;
@@ -475,12 +478,17 @@ module lane_control #(
     end
   end
 
+  // Hold a for the reciprocal, and y with the sums of its parts for the scale multiplier
+  assign y_next = y_store[z_column];
+
   always_ff @(posedge clk) begin
     if (running && phase == 6'(20 + 2 * HOPS)) begin
       a_value <= row_update ? y_store[line] : joiner_value;
     end
     if (take_z_operand) begin
-      y_operand <= y_store[z_column];
+      y_operand_re         <= y_next[15:0];
+      y_operand_sum        <= 17'($signed(y_next[15:0])) + 17'($signed(y_next[31:16]));
+      y_operand_difference <= 17'($signed(y_next[31:16])) - 17'($signed(y_next[15:0]));
     end
   end
 
@@ -501,10 +509,10 @@ module lane_control #(
   );
 
   // Scale factors z_k = sat(rnd(y_k r))
-  logic signed [35:0] z_rr;
-  logic signed [35:0] z_ii;
-  logic signed [35:0] z_ri;
-  logic signed [35:0] z_ir;
+  logic signed [20:0] r_sum;
+  logic signed [36:0] z_shared;
+  logic signed [36:0] z_re_term;
+  logic signed [36:0] z_im_term;
   logic signed [36:0] z_sum_re;
   logic signed [36:0] z_sum_im;
   logic signed [23:0] z_rounded_re;
@@ -512,23 +520,28 @@ module lane_control #(
   logic [31:0]        z_value;
   logic               z_clamps;
 
+  // Add the parts of r in the multiplier stage, because r comes straight from the reciprocal's last
+  // register
+  assign r_sum = 21'(r_re) + 21'(r_im);
+
   complex_multiplier #(
     .A_WIDTH (16),
     .B_WIDTH (20)
   ) u_scale_multiplier (
-    .clk        (clk),
-    .a_re       (y_operand[15:0]),
-    .a_im       (y_operand[31:16]),
-    .b_re       (r_re),
-    .b_im       (r_im),
-    .product_rr (z_rr),
-    .product_ii (z_ii),
-    .product_ri (z_ri),
-    .product_ir (z_ir)
+    .clk             (clk),
+    .a_re            (y_operand_re),
+    .a_sum           (y_operand_sum),
+    .a_difference    (y_operand_difference),
+    .b_re            (r_re),
+    .b_im            (r_im),
+    .b_sum           (r_sum),
+    .product_shared  (z_shared),
+    .product_re_term (z_re_term),
+    .product_im_term (z_im_term)
   );
 
-  assign z_sum_re     = 37'(z_rr) - 37'(z_ii) + 37'sd8192;
-  assign z_sum_im     = 37'(z_ri) + 37'(z_ir) + 37'sd8192;
+  assign z_sum_re     = z_shared - z_re_term + 37'sd8192;
+  assign z_sum_im     = z_shared + z_im_term + 37'sd8192;
   assign z_rounded_re = 24'(z_sum_re >>> 14);
   assign z_rounded_im = 24'(z_sum_im >>> 14);
   assign z_value      = {saturate(z_rounded_im), saturate(z_rounded_re)};

@@ -239,39 +239,53 @@ module lane_slice #(
   assign operand_entry_first  = next_swap ? column[63:32] : column[31:0];
   assign operand_entry_second = next_swap ? column[31:0] : column[63:32];
 
-  // Operand registers of the multiplier
-  logic [31:0] x_first;
-  logic [31:0] x_second;
-  logic [31:0] operand_a;
-  logic [31:0] operand_b;
+  // Operand registers of the multiplier, with the sums of their parts, which keep the pre-adders out
+  // of the multiplier stage
+  logic [31:0]        x_first;
+  logic [31:0]        x_second;
+  logic [31:0]        operand_a_next;
+  logic signed [15:0] operand_a_re;
+  logic signed [16:0] operand_a_sum;
+  logic signed [16:0] operand_a_difference;
+  logic signed [15:0] operand_b_re;
+  logic signed [15:0] operand_b_im;
+  logic signed [16:0] operand_b_sum;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (next_operand_x) begin
-      operand_a <= next_operand_second ? x_second : x_first;
+      operand_a_next = next_operand_second ? x_second : x_first;
     end else begin
-      operand_a <= next_operand_second ? operand_entry_second : operand_entry_first;
+      operand_a_next = next_operand_second ? operand_entry_second : operand_entry_first;
     end
-    operand_b <= scalar_in;
   end
 
-  logic signed [31:0] product_rr;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_ri;
-  logic signed [31:0] product_ir;
+  always_ff @(posedge clk) begin
+    operand_a_re         <= operand_a_next[15:0];
+    operand_a_sum        <= 17'($signed(operand_a_next[15:0])) + 17'($signed(operand_a_next[31:16]));
+    operand_a_difference <= 17'($signed(operand_a_next[31:16])) - 17'($signed(operand_a_next[15:0]));
+    operand_b_re         <= scalar_in[15:0];
+    operand_b_im         <= scalar_in[31:16];
+    operand_b_sum        <= 17'($signed(scalar_in[15:0])) + 17'($signed(scalar_in[31:16]));
+  end
+
+  logic signed [32:0] product_shared;
+  logic signed [32:0] product_re_term;
+  logic signed [32:0] product_im_term;
 
   complex_multiplier #(
     .A_WIDTH (16),
     .B_WIDTH (16)
   ) u_multiplier (
-    .clk        (clk),
-    .a_re       (operand_a[15:0]),
-    .a_im       (operand_a[31:16]),
-    .b_re       (operand_b[15:0]),
-    .b_im       (operand_b[31:16]),
-    .product_rr (product_rr),
-    .product_ii (product_ii),
-    .product_ri (product_ri),
-    .product_ir (product_ir)
+    .clk             (clk),
+    .a_re            (operand_a_re),
+    .a_sum           (operand_a_sum),
+    .a_difference    (operand_a_difference),
+    .b_re            (operand_b_re),
+    .b_im            (operand_b_im),
+    .b_sum           (operand_b_sum),
+    .product_shared  (product_shared),
+    .product_re_term (product_re_term),
+    .product_im_term (product_im_term)
   );
 
   // Sum the complex product and the accumulators
@@ -286,13 +300,13 @@ module lane_slice #(
   logic signed [35:0] sum_second_re;
   logic signed [35:0] sum_second_im;
 
-  assign product_re    = 33'(product_rr) - 33'(product_ii);
-  assign product_im    = 33'(product_ri) + 33'(product_ir);
+  assign product_re    = product_shared - product_re_term;
+  assign product_im    = product_shared + product_im_term;
   // Write each sum from the product registers, so that it is built as one adder tree
-  assign sum_first_re  = accumulator_first_re + 36'(product_rr) - 36'(product_ii);
-  assign sum_first_im  = accumulator_first_im + 36'(product_ri) + 36'(product_ir);
-  assign sum_second_re = accumulator_second_re + 36'(product_rr) - 36'(product_ii);
-  assign sum_second_im = accumulator_second_im + 36'(product_ri) + 36'(product_ir);
+  assign sum_first_re  = accumulator_first_re + 36'(product_shared) - 36'(product_re_term);
+  assign sum_first_im  = accumulator_first_im + 36'(product_shared) + 36'(product_im_term);
+  assign sum_second_re = accumulator_second_re + 36'(product_shared) - 36'(product_re_term);
+  assign sum_second_im = accumulator_second_im + 36'(product_shared) + 36'(product_im_term);
 
   // Clock each accumulator only when it loads or adds
   logic first_clk;
@@ -387,9 +401,9 @@ module lane_slice #(
   assign update_first_re  = (35'($signed(entry_first[15:0])) <<< 14) + 35'sd8191 - 35'(accumulator_first_re);
   assign update_first_im  = (35'($signed(entry_first[31:16])) <<< 14) + 35'sd8191 - 35'(accumulator_first_im);
   assign update_second_re = (35'($signed(entry_second[15:0])) <<< 14) + 35'sd8191
-                            - 35'(product_rr) + 35'(product_ii);
+                            - 35'(product_shared) + 35'(product_re_term);
   assign update_second_im = (35'($signed(entry_second[31:16])) <<< 14) + 35'sd8191
-                            - 35'(product_ri) - 35'(product_ir);
+                            - 35'(product_shared) - 35'(product_im_term);
   assign write_first      = {saturate(24'(update_first_im >>> 14)), saturate(24'(update_first_re >>> 14))};
   assign write_second     = {saturate(24'(update_second_im >>> 14)), saturate(24'(update_second_re >>> 14))};
   assign write_clamps     = clamps(24'(update_first_re >>> 14)) || clamps(24'(update_first_im >>> 14))
