@@ -257,6 +257,63 @@ reset-x-fault: $(FINAL_GDS)
 
 gate-checks: scan-shift scan-shift-fault reset-x reset-x-fault
 
+# ---------------------------------------------------------------- comparison with release 1.2
+
+# Compare the multipliers, slices and lane control with those of release 1.2 cycle by cycle, in the
+# simulator and in Verilator, and see the comparison fail on a multiplier with one wrong sign
+RELEASE_1_2 := f7824fe
+COMPARE_WORK := $(BUILD)/area_compare
+COMPARE_CYCLES ?= 1000000
+COMPARE_DESIGN := rtl/sram_256x64.sv rtl/clock_gate.sv rtl/reciprocal.sv rtl/lane_slice.sv rtl/lane_control.sv
+COMPARE_MODELS = $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+VERILATE := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 -DFUNCTIONAL
+.PHONY: area-compare area-compare-fault
+
+# Write the release's three modules from git, with _release added to their names
+$(COMPARE_WORK)/release.sv: FORCE
+	@mkdir -p $(COMPARE_WORK)
+	for module in complex_multiplier lane_slice lane_control; do \
+	  git show $(RELEASE_1_2):rtl/$$module.sv > $(COMPARE_WORK)/$$module.release || exit 1; \
+	done
+	sed -E 's/\<(complex_multiplier|lane_slice|lane_control)\>/&_release/g' \
+	  $(addprefix $(COMPARE_WORK)/,complex_multiplier.release lane_slice.release lane_control.release) > $@
+
+# List the comparison's files and build it in Verilator, with the multiplier $(2), in folder $(1)
+define compare_build
+	@mkdir -p $(1)
+	printf '%s\n' $(COMPARE_MODELS) $(addprefix $(PROJECT_DIR)/,$(COMPARE_DESIGN) tests/area_compare_tb.sv) $(2) \
+	  $(COMPARE_WORK)/release.sv > $(1)/files.f
+	$(VERILATE) --Mdir $(1)/verilator --top-module area_compare_tb -o bench -f $(1)/files.f > $(1)/verilator_build.log 2>&1 \
+	  || { tail -20 $(1)/verilator_build.log; echo "area-compare: the comparison does not build in Verilator"; exit 1; }
+endef
+
+area-compare: $(COMPARE_WORK)/release.sv
+	$(call compare_build,$(COMPARE_WORK)/pass,$(PROJECT_DIR)/rtl/complex_multiplier.sv)
+	tools/rtl_sim.sh area_compare_tb $(COMPARE_WORK)/pass/files.f $(COMPARE_WORK)/pass +cycles=$(COMPARE_CYCLES)
+	@grep -q '^BENCH PASS' $(COMPARE_WORK)/pass/simulation.log || { echo "area-compare: FAIL in the simulator"; exit 1; }
+	$(COMPARE_WORK)/pass/verilator/bench +cycles=$(COMPARE_CYCLES) | tee $(COMPARE_WORK)/pass/verilator.log
+	@grep -q '^BENCH PASS' $(COMPARE_WORK)/pass/verilator.log || { echo "area-compare: FAIL in Verilator"; exit 1; }
+	@echo "area-compare: PASS in both simulators"
+
+# Negate the shared product in a copy of the multiplier, and expect both runs to fail on mismatches
+area-compare-fault: $(COMPARE_WORK)/release.sv
+	@mkdir -p $(COMPARE_WORK)/fault
+	sed "s/<= WIDTH'(a_re) \* WIDTH'(b_sum)/<= -WIDTH'(a_re) * WIDTH'(b_sum)/" rtl/complex_multiplier.sv \
+	  > $(COMPARE_WORK)/fault/complex_multiplier.sv
+	@! cmp -s rtl/complex_multiplier.sv $(COMPARE_WORK)/fault/complex_multiplier.sv \
+	  || { echo "area-compare-fault: the sign was not changed"; exit 1; }
+	$(call compare_build,$(COMPARE_WORK)/fault,$(COMPARE_WORK)/fault/complex_multiplier.sv)
+	@if tools/rtl_sim.sh area_compare_tb $(COMPARE_WORK)/fault/files.f $(COMPARE_WORK)/fault \
+	  +cycles=$(COMPARE_CYCLES) > /dev/null; then echo "area-compare-fault: FAIL, the simulator passed a wrong sign"; exit 1; fi
+	@grep -q '^BENCH FAIL' $(COMPARE_WORK)/fault/simulation.log \
+	  || { echo "area-compare-fault: FAIL, the simulator failed for another reason"; exit 1; }
+	@if $(COMPARE_WORK)/fault/verilator/bench +cycles=$(COMPARE_CYCLES) > $(COMPARE_WORK)/fault/verilator.log 2>&1; then \
+	  echo "area-compare-fault: FAIL, Verilator passed a wrong sign"; exit 1; fi
+	@grep -q '^BENCH FAIL' $(COMPARE_WORK)/fault/verilator.log \
+	  || { echo "area-compare-fault: FAIL, Verilator failed for another reason"; exit 1; }
+	@grep -h '^BENCH FAIL' $(COMPARE_WORK)/fault/simulation.log $(COMPARE_WORK)/fault/verilator.log
+	@echo "area-compare-fault: both simulators fail the wrong sign, as they must"
+
 # ---------------------------------------------------------------- whole sign-off
 
 # Write the drop check's feed points from the final DEF (committed, made by this rule)
