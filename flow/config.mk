@@ -23,9 +23,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Floorplan
-# Outline of RTL freeze: 66% of the core for the placed cells and the macros, at 3:2
-export DIE_AREA = 0 0 3312 2208
-export CORE_AREA = 20 20 3292 2188
+# Derivative outline: 66% of the core for the routed cells, spares and macros, at 3:2
+# The core is 6,657 sites by 560 rows, the largest such 3:2 outline within 7.0 mm2.
+export DIE_AREA = 0 0 3235.36 2156.8
+export CORE_AREA = 20 20 3215.36 2136.8
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/layers.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_steps.tcl

@@ -8,7 +8,7 @@ set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) 
 
 # Targets of the specification
 set target_utilization 66.0
-set utilization_tolerance 2.0
+set utilization_tolerance 0.5
 set halo_um 10.0
 set aspect_ratio 1.5
 set coef_out_base_span_um 250.0
@@ -94,7 +94,7 @@ foreach macro $macros {
 # Check utilization: standard cells without fill plus macros, over the core
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 report_result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; target %.0f%% +/- %.0f)" \
+  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; target %.1f%% +/- %.1f)" \
     $utilization $cell_area $macro_area $core_area $target_utilization $utilization_tolerance]
 
 # Check the macro count
