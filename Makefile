@@ -223,7 +223,8 @@ equivalence: $(FINAL_GDS)
 
 # Continuous integration: the functional checks, the flow at full size through routing, and the
 # checks on its result
-ci: model-check function gds early floorplan-check floorplan-check-fault slack-check equivalence gate-checks
+ci: model-check function gds early floorplan-check floorplan-check-fault slack-check equivalence gate-checks \
+  spare-list spare-list-fault
 	@echo "ci: PASS"
 
 # ---------------------------------------------------------------- committed picture
