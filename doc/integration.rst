@@ -257,6 +257,58 @@ outline, the macros, the power grid and its pins, the clock tree and every
 other pin. You can therefore plan the chip around either revision until the
 bump map is approved, and take the matching views.
 
+Spare cells
+-----------
+
+The base layout holds 139 groups of spare cells for a fix in the metal
+layers after tape-out, and the ECO revision keeps them. Join engine
+specification, section Spare cells, gives the cells of a group and where
+the groups stand. Every spare instance is named
+``spare_AREA_INDEX_FUNCTION``, for example
+``spare_band2_spine_5_nand1``, so you can find them all by the prefix
+``spare_`` in the DEF, the netlist or the timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the name
+     - Values
+   * - ``AREA``
+     - ``bandB_channel_west``, ``bandB_channel_east``, ``bandB_west_strip``,
+       ``bandB_spine`` (B from 0 at the south to 3), ``coefficient_in``,
+       ``coefficient_out``
+   * - ``INDEX``
+     - The group's number in its area, from 0, row by row from the south and
+       west to east in a row
+   * - ``FUNCTION``
+     - ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``inv0``, ``inv1``, ``buf0``,
+       ``aoi21``, ``aoi22``, ``mux0``, ``flop``; the ties ``tie_high``,
+       ``tie_low0`` and ``tie_low1``
+
+The ties drive the nets ``spare_AREA_INDEX_high``, ``_low0`` and ``_low1``.
+The spare flop's output net, ``spare_AREA_INDEX_flop_scan_q``, is part of a
+scan chain, so keep its scan input, scan enable and clock as they are when
+you use it. You may add loads to its output and move its ``D`` to the logic.
+``make spare-list`` writes every spare with its type, status and place
+(lower-left corner in um) to ``build/spares/spare_list.txt``, from the base's
+final DEF or from the DEF that ``SPARE_DEF`` names.
+
+To use a spare, clear the do-not-touch mark of the cell and of the tie net
+that you take its input from, reconnect the pins and mark them again, then
+take the wires off every touched net and route those nets again in an
+incremental global route and a detailed route. No cell is added or moved, so
+only the metal and via masks change. The run record Spare cell trial shows
+one such change, and ``make spare-trial`` repeats it on the routed base. It
+is not part of ``make signoff`` or ``make eco``, and its layout is never
+shipped.
+
+The ECO revision leaves every spare in place and unchanged. The spares are
+fixed, so its legalization never moves them, and its repair works only on
+the cones of the coefficient ports, which no spare is part of, and marks
+every other cell do-not-touch while it runs. On the base of run 31 the ECO's
+final DEF has the same 1,946 spare cells as the base, each with the same
+type, place and orientation and the same net on each of its 4,170 pins.
+
 Hand-off views
 --------------
 

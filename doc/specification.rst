@@ -577,6 +577,103 @@ Coefficient-out climbs the spine to the north strip and runs east along it to
 its pins at the top of the east edge. The ECO turns the same bus west along
 the same strip.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layout holds spare cells, so that a fault found after tape-out can
+be fixed in the metal layers alone. They stand in groups of 14 cells, side
+by side in one row (46.56 um), and every group holds the same cells:
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``sg13g2_nand2_1``
+     - 2
+     - tied high
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - tied high
+   * - ``sg13g2_nor2_1``
+     - 2
+     - tied low
+   * - ``sg13g2_inv_2``
+     - 2
+     - tied low
+   * - ``sg13g2_buf_2``
+     - 1
+     - tied low
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - tied low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - tied low
+   * - ``sg13g2_sdfrbpq_1``, the design's scan flop
+     - 1
+     - ``D`` tied low and ``RESET_B`` tied high; ``CLK``, ``SCD`` and ``SCE``
+       connected like every other scan flop
+   * - ``sg13g2_tiehi``
+     - 1
+     - drives the eight high inputs
+   * - ``sg13g2_tielo``
+     - 2
+     - drive eight and seven low inputs
+
+No tie drives more than eight pins, the library's fanout limit, and every
+output of a spare is left open. The spares are placed fixed before global
+placement and count in the utilization. Their gates, ties and tie nets are
+marked do-not-touch when they are made. The flop's clock pin is on the free
+``clk`` net, never behind a clock gate, so the tree builder gives it a leaf
+like any other sink. The flop is marked do-not-touch only once the tree is
+built, because the tree builder stops on a do-not-touch sink. The spare
+flops are stitched into the scan chains by location with the other flops.
+
+The groups are set out on one pitch over the areas in the table, which are
+derived from the floorplan's own geometry, so their number and places follow
+the outline. For 136 groups over the areas' total A the pitch is
+p = sqrt(A / 136). An area of height h gets max(1, round(h / p)) rows of
+groups, and each row gets the area's share of the groups, evenly spaced. Two
+parts are left out: the west strip beside the macro rows, where all of the
+strip's vertical traffic passes, and the north strip east of the spine,
+along which the base's coefficient-out bus runs to the east pins. The global
+route has about one track of margin, and the arrangements that put spares
+there left 1 or 2 tracks of overflow (run record Spare cells). The east
+strip and the gap between columns A and B stay free of cells as before.
+
+.. list-table:: Spare groups at the outline of RTL freeze (3.692 mm2 of areas, p = 164.8 um)
+   :header-rows: 1
+
+   * - Area
+     - Groups
+   * - Band channels west of the spine (columns A and B), each band
+     - 14
+   * - Band channels east of the spine (column C), each band
+     - 7
+   * - West strip beside each band's channel
+     - 1
+   * - Spine of band 0, above the coefficient-in region
+     - 10
+   * - Spine of bands 1 to 3, each band
+     - 12
+   * - Coefficient-in region at the spine's south end
+     - 2
+   * - Coefficient-out region in the north strip above the spine
+     - 3
+   * - Whole core
+     - 139 groups: 1,390 gates, 139 flops, 417 tie cells
+
+The 1,529 spare gates and flops are 1.00% of the base's 153,244 standard
+cells in run 31, and the groups take 0.024 mm2. ``make spare-list`` lists every spare
+of a layout and fails unless the spare gates and flops are 0.8% to 1.3% of
+the standard cells, and every group is complete and fixed. It also fails
+unless 90% of the free row sites lie within 0.9 q of a group and every site
+within 2.5 q, and no two groups stand closer than 0.5 q, where q is the
+pitch of the groups over all free rows (169.7 um in the base). The
+farthest site is at the east end of the north strip, 386 um from a group.
+
 Routing tracks
 ~~~~~~~~~~~~~~
 
@@ -1290,8 +1387,8 @@ The tree of release 1.2 runs through the gated banks' 79 gates as well
 The run record Clock tree depth gives the analysis.
 
 Flops are swapped for scan flops after the floorplan and stitched by location
-after the first global placement into eight balanced chains of 2,048 or
-2,049 flops. Every chain begins and ends in the west strip, next to its
+after the first global placement into eight balanced chains of 2,068
+flops, the 139 spare flops (section Spare cells) included. Every chain begins and ends in the west strip, next to its
 ``scan_in`` and ``scan_out`` pins, and no chain ends on a synchronizer's
 first stage. A full shift at 25 MHz takes about 82 us. The
 macros are not in the chains. Their BIST inputs are tied inactive, and their

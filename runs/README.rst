@@ -334,6 +334,17 @@ default.
      - 0
      - 2.309 mm2 of cells, 64.3%; 59.71 mW, idle 12.31 mW; ECO 551
        cells added and moved
+   * - 31
+     - 32cd81d
+     - GDS with 139 spare groups; sign-off's slack, electrical, structure,
+       crossings, clocks, placement, routing, antenna, grid and equiv
+       checks; metal-only trial on it
+     - +0.067 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - 0
+     - 0
+     - 2.340 mm2 of cells, 64.7%; 153,244 cells, 1,946 of them spares
 
 Run 7 is a trial of the outline. From run 8 on, the committed floorplan is
 the freeze outline, and setup and hold are given after extraction: the flow's
@@ -373,3 +384,7 @@ run by the whole sign-off.
      - the antenna data of the hand-off LEF and the stricter antenna deck
    * - release.rst
      - 20, 21, 27, 30
+   * - spare_cells.rst
+     - 31 and the spare arrangements before it
+   * - spare_trial.rst
+     - the metal-only trial on run 31
