@@ -126,6 +126,18 @@ The worst setup path is still a coefficient-out port path
 worst hold end a FIFO entry, as in release 1.2. The slack is 22 ps and 17 ps
 smaller but met, and the skews stay within the limits.
 
+Smaller outline
+---------------
+
+The hook takes every place from the floorplan's geometry, so it was also
+run on the derivative outline of 3240 x 2160 um, with only the die and core
+areas given on the command line (``make place DIE_AREA="0 0 3240 2160"
+CORE_AREA="20 20 3220 2140"`` into a build folder of its own, commit
+3217ffc). It placed 142 groups at a pitch of 158.0 um, 1.06% of 148,042
+standard cells. ``make spare-list``'s checks passed on the placed DEF, and
+the layout check gave 66.3% utilization and chains of 2,068 or 2,069 flops.
+That layout was not routed.
+
 ECO revision
 ------------
 
