@@ -334,6 +334,17 @@ default.
      - 0
      - 2.309 mm2 of cells, 64.3%; 59.71 mW, idle 12.31 mW; ECO 551
        cells added and moved
+   * - 37
+     - 32cd81d
+     - GDS with 139 spare groups on release 1.2's outline; sign-off's slack, electrical, structure,
+       crossings, clocks, placement, routing, antenna, grid and equiv
+       checks; metal-only trial on it
+     - +0.067 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - 0
+     - 0
+     - 2.340 mm2 of cells, 64.7%; 153,244 cells, 1,946 of them spares
 
 Run 7 is a trial of the outline. From run 8 on, the committed floorplan is
 the freeze outline, and setup and hold are given after extraction: the flow's
@@ -378,3 +389,7 @@ run by the whole sign-off.
      - release 1.2's area by class, module, stage and datapath item (run 30)
    * - model_hold.rst
      - the hold of release 1.2's fast timing model, on run 30's layouts
+   * - spare_cells.rst
+     - 37 and the spare arrangements before it
+   * - spare_trial.rst
+     - the metal-only trial on run 37

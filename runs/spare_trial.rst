@@ -3,7 +3,7 @@ Spare cell trial
 
 This trial shows that the spare cells of the base can take a change of
 function with wires alone. It ran ``make spare-trial`` on the routed base of
-commit 32cd81d (run 31, ``6_final.def`` sha256 3166dc31...cf31), with the
+commit 32cd81d (run 37, ``6_final.def`` sha256 3166dc31...cf31), with the
 trial script and configuration of the commit that adds this record.
 
 What was wired
@@ -76,7 +76,7 @@ neighbour that the detailed router moved.
    :header-rows: 1
 
    * - Figure
-     - Base (run 31)
+     - Base (run 37)
      - Trial
    * - Standard cells
      - 153,244
