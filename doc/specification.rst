@@ -1794,9 +1794,10 @@ unchanged bit order and tightens the budgets of coefficient-in to 3.1 ns and
 of coefficient-out to 3.3 ns. It works on the signed-off routed database.
 The clock tree's buffers and placement, the macros, the power grid and every
 other pin stay as they are. At most 5% of the standard cells may be added or moved. The final base
-of release 1.2 (with the gated banks) has 151,087 standard cells, counting the clock tree, tie
-cells and antenna diodes but neither fillers nor macros, so the bound, which
-sign-off holds as a goal on cells added plus cells moved, is 7,554. Moved flops keep their
+of the derivative outline (run 36) has 143,852 standard cells, counting the clock tree, tie
+cells, spares and antenna diodes but neither fillers nor macros, so the bound, which
+sign-off holds as a goal on cells added plus cells moved, is 7,192 (7,554 in release 1.2).
+The ECO leaves the spare cells in place and unchanged. Moved flops keep their
 clock leaf, and added flops join existing leaves and scan chains. The ECO must be proved
 equivalent to the frozen RTL, so no pipeline stage can be added. Logic may
 be rebuilt where the function stays the same, and the ECO rebuilds one

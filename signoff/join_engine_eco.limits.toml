@@ -17,13 +17,13 @@ modes = ["func"]
 input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.3]
 
-# Cells added or moved, at most 5% of the base's 151,087 standard cells (release 1.2, commit f7824fe on)
+# Cells added or moved, at most 5% of the derivative base's 143,852 standard cells (run 36)
 # The count is taken from the base's final DEF and holds every standard cell (clock tree, tie cells and
 # antenna diodes included) but the fillers and the 24 SRAM macros.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
-max = 7554
+max = 7192
 
 # Base budgets put back into the ECO's constraints
 [[fault]]
