@@ -334,6 +334,61 @@ default.
      - 0
      - 2.309 mm2 of cells, 64.3%; 59.71 mW, idle 12.31 mW; ECO 551
        cells added and moved
+   * - 31
+     - ef474b1, derivative outline
+     - GDS; sign-off slack and electrical
+     - +0.067 (sign-off)
+     - 0
+     - +0.022 (sign-off)
+     - 0
+     - 0
+     - 2.303 mm2, 67.2% (layout check fails at +/- 0.5)
+   * - 32
+     - run 31 and the tie step
+     - Global route, stopped on overflow
+     - +0.124 (after the tree)
+     - 0
+     - +0.100 (after the tree)
+     - 3
+     -
+     - ties split again by the placement repair (7,221)
+   * - 33
+     - run 32 and 4259f7c's multipliers
+     - Global route, stopped on overflow
+     - +0.110 (after the tree)
+     - 0
+     - +0.100 (after the tree)
+     - 2
+     -
+     - 2.250 mm2 at global route
+   * - 34
+     - 50165cf and 4259f7c's multipliers, derivative outline
+     - Global route, stopped on overflow
+     - +0.115 (after the tree)
+     - 0
+     - +0.100 (after the tree)
+     - 1
+     -
+     - 2.215 mm2 at global route, 2,925 ties
+   * - 35
+     - run 34's tree, global route derates of 4c4905b
+     - GDS; sign-off slack and electrical
+     - +0.020 (sign-off)
+     - 0
+     - +0.025 (sign-off)
+     - 0
+     - 0
+     - 2.215 mm2, 65.9%, no spares
+   * - 36
+     - 01531b3
+     - GDS with spares; sign-off slack and electrical; ECO stage
+     - +0.051 (sign-off)
+     - 0
+     - +0.033 (sign-off)
+     - 0
+     - 0
+     - 2.245 mm2, 66.4%, 143,852 cells (1,862 spares); ECO 600 cells added
+       and moved
    * - 37
      - 32cd81d
      - GDS with 139 spare groups on release 1.2's outline; sign-off's slack, electrical, structure,
@@ -389,6 +444,8 @@ run by the whole sign-off.
      - release 1.2's area by class, module, stage and datapath item (run 30)
    * - model_hold.rst
      - the hold of release 1.2's fast timing model, on run 30's layouts
+   * - derivative.rst
+     - 31 to 36
    * - spare_cells.rst
      - 37 and the spare arrangements before it
    * - spare_trial.rst
