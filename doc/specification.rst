@@ -1388,8 +1388,9 @@ The tree of release 1.2 runs through the gated banks' 79 gates as well
 The run record Clock tree depth gives the analysis.
 
 Flops are swapped for scan flops after the floorplan and stitched by location
-after the first global placement into eight balanced chains of 2,068
-flops, the 139 spare flops (section Spare cells) included. Every chain begins and ends in the west strip, next to its
+after the first global placement into eight balanced chains of 2,069 or
+2,070 flops on the derivative outline (2,068 on release 1.2's outline with
+139 spare flops), the spare flops (section Spare cells) included. Every chain begins and ends in the west strip, next to its
 ``scan_in`` and ``scan_out`` pins, and no chain ends on a synchronizer's
 first stage. A full shift at 25 MHz takes about 82 us. The
 macros are not in the chains. Their BIST inputs are tied inactive, and their
@@ -1770,20 +1771,27 @@ east edge within 250 um of the north-east corner in the base. The TopMetal1
 straps keep their pitch of 75.6 um from x = 20 um, and the Metal5 macro grid
 follows the macros.
 
-Spare cells
-~~~~~~~~~~~
+Spare cells on the derivative outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The base carries about 1% of its standard cells as spares for metal-only
-fixes: groups of common gates (two-input nand and nor, inverters, buffers,
-and-or-invert, a two-input mux) and scan flops, spread evenly over the rows of
-the lane channels, the spine, the coefficient units and the west strip. Their
-inputs are tied, their outputs are left open, and every spare is under
-dont_touch. The spare flops are made before the clock tree with their clock
-pins on the free ``clk`` net, so the tree drives them within its fanout
-limit, and are set dont_touch once the tree is built. They are stitched into
-the eight scan chains with only D tied, and the chains stay balanced within
-one flop. The spares count in the utilization. The ECO revision leaves them
-in place and unchanged. The integration notes list them by type and place.
+The spare groups of section Spare cells are placed on the derivative outline
+by the same rules, one group every 157.5 um over the free rows: 133 groups of
+14 cells (1,330 gates, 133 scan flops and 399 tie cells, 0.023 mm2), which
+are 1.02% of the base's 143,852 standard cells by the spare list's count (run
+36). Their reset pins are tied inactive, and the chains hold 2,069 or 2,070
+flops. The spares count in the utilization, and the ECO revision leaves them
+in place and unchanged.
+
+Timing of the changes
+~~~~~~~~~~~~~~~~~~~~~
+
+On run 36 sign-off's worst setup paths are ``s_axi_phase`` into its port
+register (+0.051 ns, with a hold delay cell of 0.33 ns that the fast corner
+needs on that input), ``coef_in_valid`` into the ready register (+0.132 ns)
+and a slice's product register into its accumulator (+0.151 ns). Lane
+control's scale multiplier, whose stage holds the sum of r's parts, is not
+among the five worst paths of ``clk``, so its stage has more than
++0.216 ns. The run record Derivative outline gives the runs.
 
 ECO provisions
 --------------
