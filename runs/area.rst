@@ -712,3 +712,135 @@ What was not checked
   commands, and lane 1 runs the same schedule, but neither was traced.
 - The savings named under the free cycles are estimates from this record's
   areas. No changed RTL was built.
+
+Release 2.0 against release 1.2
+-------------------------------
+
+Release 2.0 (run 38, the release run of commit fab2921) is built on the
+derivative outline, with the complex products from three multiplications,
+the memories' shared ties and 1,862 spare cells. Its base DEF is the same,
+byte for byte, as that of run 36 (sha256 46e2fa8f...), on which the figures
+below were taken with ``make area-report`` and ``make area-stages``.
+
+.. list-table:: Final DEF by class
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2 cells
+     - um2
+     - Release 2.0 cells
+     - um2
+     - Change (um2)
+   * - Scan flops
+     - 16,405
+     - 1,042,799
+     - 16,424
+     - 1,044,022
+     - +1,223
+   * - Clock gates
+     - 84
+     - 2,591
+     - 84
+     - 2,591
+     - 0
+   * - Datapath and control logic
+     - 103,022
+     - 992,969
+     - 101,934
+     - 968,064
+     - -24,904
+   * - Repair buffers and inverters
+     - 17,450
+     - 130,526
+     - 13,202
+     - 98,457
+     - -32,070
+   * - Clock tree buffers and inverters
+     - 4,017
+     - 62,726
+     - 4,256
+     - 61,236
+     - -1,490
+   * - Hold buffers
+     - 1,488
+     - 14,853
+     - 1,768
+     - 16,346
+     - +1,493
+   * - Port and scan enable buffers
+     - 1,294
+     - 9,468
+     - 1,330
+     - 9,700
+     - +232
+   * - Tie cells
+     - 7,229
+     - 52,465
+     - 2,918
+     - 21,178
+     - -31,288
+   * - Antenna diodes
+     - 98
+     - 533
+     - 74
+     - 403
+     - -131
+   * - Spare cells
+     - 0
+     - 0
+     - 1,862
+     - 23,408
+     - +23,408
+   * - Standard cells
+     - 151,087
+     - 2,308,929
+     - 143,852
+     - 2,245,403
+     - -63,526
+   * - Utilization (layout check)
+     - 64.3% of 7,073,896 um2
+     -
+     - 66.4% of 6,750,845 um2
+     -
+     -
+
+The multipliers take 0.084 mm2 out of the logic at synthesis and give 0.035
+mm2 back in operand registers, and the repair needs 4,248 fewer buffers
+(0.032 mm2), because the product registers now feed two-input adder trees.
+The tie step takes 0.031 mm2. The clock tree has 239 more cells for the 133
+spare flops on the free clock and 19 more flops, and hold repair adds 280
+buffers more than in release 1.2, most of them in front of the spare flops'
+scan inputs and on the new operand paths (not traced one by one).
+
+.. list-table:: Added by each stage of release 2.0 (um2)
+   :header-rows: 1
+
+   * - Stage
+     - Adds
+   * - Scan swap at the floorplan (16,424 flops)
+     - +238,398
+   * - Tie repair at the floorplan (16,116 ties), shared at placement (2,918)
+     - +116,949, then -95,786
+   * - Placement repair (13,607 buffers) and spares (1,862 cells)
+     - +103,922 and +23,408
+   * - Clock tree (4,256 cells) and hold repair (1,768 buffers)
+     - +61,236 and +16,397
+
+.. list-table:: Datapath items that changed (final DEF, logic placed by its wiring)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 each (um2)
+     - Release 2.0 each (um2)
+   * - Slice complex multiplier with its product registers
+     - 47,063
+     - 38,204
+   * - Slice operand registers and operand sums
+     - 5,901
+     - 10,020
+   * - Lane control scale multiplier
+     - 57,134
+     - 50,864
+
+Synthesis of the same RTL (``make synth``) gives 123,875 cells and 4,060,384
+um2 with the macros, against 127,126 and 4,093,864 um2 for release 1.2.

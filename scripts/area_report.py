@@ -57,7 +57,7 @@ CONTROL = r"gen_lane\[\d+\]\.u_lane\.u_control\."
 # Large datapath items by the registers that they end in, with their clock gates
 ITEMS = [
     ("slice multiplier", 8, SLICE + r"u_multiplier\."),
-    ("slice operand registers", 8, SLICE + r"operand_[ab]\["),
+    ("slice operand registers", 8, SLICE + r"operand_[ab](_re|_im|_sum|_difference)?\["),
     ("slice capture registers", 8, SLICE + r"(g_macro\[\d+\]\.capture_data|g_macro\[\d+\]\.u_capture_gate)"),
     ("slice accumulators", 8, SLICE + r"(accumulator_\w+\[|u_first_gate|u_second_gate)"),
     ("slice x registers", 8, SLICE + r"(x_first|x_second|u_x_gate)"),
@@ -70,7 +70,7 @@ ITEMS = [
     ("lane_control fetch word", 2, CONTROL + r"(fetch_word\[|u_fetch_gate)"),
     ("lane_control partial sums", 2, CONTROL + r"partial_(re|im)\["),
     ("lane_control result relay", 2, CONTROL + r"g_relay\.result_relay\["),
-    ("lane_control a and y operands", 2, CONTROL + r"(a_value|y_operand)\["),
+    ("lane_control a and y operands", 2, CONTROL + r"(a_value|y_operand(_re|_sum|_difference)?)\["),
     ("lane_control scalar", 2, CONTROL + r"scalar\["),
     ("coefficient_out FIFO", 1, r"u_coefficient_out\.g_entry\["),
     ("coefficient_out column stages", 1, r"u_coefficient_out\.g_column\["),
