@@ -805,12 +805,11 @@ below were taken with ``make area-report`` and ``make area-stages``.
      -
 
 The multipliers take 0.084 mm2 out of the logic at synthesis and give 0.035
-mm2 back in operand registers, and the repair needs 4,248 fewer buffers
-(0.032 mm2), because the product registers now feed two-input adder trees.
-The tie step takes 0.031 mm2. The clock tree has 239 more cells for the 133
-spare flops on the free clock and 19 more flops, and hold repair adds 280
-buffers more than in release 1.2, most of them in front of the spare flops'
-scan inputs and on the new operand paths (not traced one by one).
+mm2 back in operand registers, and the placement repair adds 4,248 fewer
+buffers (0.032 mm2) than in release 1.2. Which paths no longer need them was
+not traced. The tie step takes 0.031 mm2. The clock tree has 239 more cells,
+with 133 spare flops and 19 more flops on it, and hold repair adds 280 more
+buffers, also not traced one by one.
 
 .. list-table:: Added by each stage of release 2.0 (um2)
    :header-rows: 1
