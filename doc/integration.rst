@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The join engine is delivered as one hard block of 3312 x 2208 um in IHP
+The join engine is delivered as one hard block of 3235.36 x 2156.8 um in IHP
 SG13G2, with its signals on Metal1 to Metal5 and its supply grid on Metal5
 and TopMetal1. TopMetal2 is the chip's: the block draws nothing on it, and
 the chip may route and strap across the whole block there. The block ships in
@@ -29,16 +29,16 @@ position. Coordinates below are from the die's south-west corner.
      - ``clk``, ``rst_n``, ``s_axi_aresetn``, ``scan_en``, ``test_mode``,
        ``scan_in[7:0]``, ``scan_out[7:0]``
      - 21
-     - West; ``clk`` at the middle of the edge (y = 1103.97 um), the others
-       spread along the edge
+     - West; ``clk`` near the middle of the edge (y = 1078.35 um), the
+       others spread along the edge
    * - Error ingest
      - ``err_*``
      - 64
-     - West, y from 253 to 1320 um
+     - West, y from 438.69 to 720.09 um
    * - AXI4-Lite
      - ``s_axi_*``, ``s_axi_phase`` included
      - 108
-     - West, y from 9 to 1057 um
+     - West, y from 8.61 to 299.25 um
    * - Coefficient-in
      - ``coef_in_data[255:0]``, ``coef_in_ready``, ``coef_in_valid``
      - 258
@@ -47,7 +47,7 @@ position. Coordinates below are from the die's south-west corner.
    * - Coefficient-out, base
      - ``coef_out_data[255:0]``, ``coef_out_ready``, ``coef_out_valid``
      - 258
-     - East, y from 1986.81 to 2202.69 um at a pitch of 0.84 um, inside the
+     - East, y from 1935.57 to 2151.45 um at a pitch of 0.84 um, inside the
        northernmost 250 um
    * - Coefficient-out, ECO
      - The same
