@@ -1793,6 +1793,17 @@ control's scale multiplier, whose stage holds the sum of r's parts, is not
 among the five worst paths of ``clk``, so its stage has more than
 +0.216 ns. The run record Derivative outline gives the runs.
 
+As built
+~~~~~~~~
+
+Release 2.0 (run 39, the release run of commit 78c2bb2) is built on the
+derivative outline: die 6,978,024 um2, 2.245 mm2 of standard cells with the
+spares, 66.4% utilization by the layout check, no global-route overflow,
+setup +0.051 ns and hold +0.033 ns at sign-off. The clock tree has 4,340
+cells with a mean latency of 2.23 ns at the slow corner (2.35 ns in release
+1.2) and a skew at the port registers of 0.142 ns (0.121 ns). The workload
+draws 62.1 mW and the idle block 14.9 mW (59.7 and 12.3 mW in release 1.2).
+
 ECO provisions
 --------------
 
