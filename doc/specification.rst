@@ -1793,8 +1793,8 @@ control's scale multiplier, whose stage holds the sum of r's parts, is not
 among the five worst paths of ``clk``, so its stage has more than
 +0.216 ns. The run record Derivative outline gives the runs.
 
-As built
-~~~~~~~~
+Derivative as built
+~~~~~~~~~~~~~~~~~~~
 
 Release 2.0 (run 39, the release run of commit 78c2bb2) is built on the
 derivative outline: die 6,978,024 um2, 2.245 mm2 of standard cells with the
