@@ -52,7 +52,7 @@ position. Coordinates below are from the die's south-west corner.
    * - Coefficient-out, ECO
      - The same
      - 258
-     - North, on Metal2, x from 1402.80 to 1649.52 um at a pitch of 0.96 um,
+     - North, on Metal2, x from 1364.40 to 1611.12 um at a pitch of 0.96 um,
        in the same order (``data[0]`` at the west end)
 
 Each coefficient bus runs in one order: ``data[0]`` to ``data[255]``, then
@@ -60,7 +60,9 @@ Each coefficient bus runs in one order: ``data[0]`` to ``data[255]``, then
 coefficient-out from south to north on the east edge and from west to east
 on the north edge. The LEF view gives every position; the figures above are
 read from the routed layouts of both revisions in the release run of
-release 1.2 (run 30), and they are the same as in release 1.1.
+release 2.0 (run 39). The error ingest, AXI4-Lite and test pins moved
+along the west edge from release 1.2, and the base coefficient-out pins
+follow the lower die top.
 
 Port timing
 -----------
@@ -196,25 +198,27 @@ which run north to south over the whole height of the core, macro rows
 included. They come in pairs 10 um apart, so each net has a strap every
 75.6 um, and a few short straps stand beside macro rows. The chip must
 strap TopMetal2 east to west across the block, in VDD and VSS pairs at a
-pitch of 200 um, with the pair centres at y = 104 + 200k um (k = 0 to 10),
+pitch of 200 um, with the pair centres at y = 178.4 + 200k um (k = 0 to 9),
 symmetric about the die's centre line, VDD 5 um below and VSS 5 um above
 each centre. Each strap must have a via array at every crossing with a
 TopMetal1 pin of its net. The drop check feeds each net at exactly these
-crossings (478 for VDD and 489 for VSS in the base revision).
+crossings (425 for VDD and 426 for VSS in the base revision of release
+2.0).
 
 The block's static drop limit is 3% per rail, and its drop check feeds each
 net only at those crossings. The drop in the chip's grid above them is the
-chip's share. The block uses 0.162% (1.95 mV of 1.2 V) at the workload's
-59.7 mW in the base revision (run 30, the release run of release 1.2), and
-0.171% in the ECO revision, so about 2.83% of the
+chip's share. The block uses 0.181% (2.18 mV of 1.2 V) at the workload's
+62.1 mW in the base revision (run 39, the release run of release 2.0), and
+0.183% in the ECO revision, so about 2.8% of the
 3% is left to the chip's grid above the crossings if the chip holds the
 whole path to the same 3%.
 
-The block draws 59.7 mW on the sign-off workload (one load, acquisition and
+The block draws 62.1 mW on the sign-off workload (one load, acquisition and
 join of two lines, and one unload, 456 us at the typical corner) and
-12.3 mW at idle, with both clocks running, the engine configured, no join in
-progress and STATUS polled once a microsecond (base revision, run 30).
-Release 1.1 drew 106.0 mW and 53.0 mW. A line joins seldom, so the idle
+14.9 mW at idle, with both clocks running, the engine configured, no join in
+progress and STATUS polled once a microsecond (base revision, run 39).
+Release 1.2 drew 59.7 mW and 12.3 mW, and release 1.1 106.0 mW and 53.0 mW;
+release 2.0's spare flops take their clock in every cycle. A line joins seldom, so the idle
 figure sets the unit's average draw. Idle power is measured by sign-off's
 power check on the idle bench alone (``make idle-power``). A wider pitch, or a shift of the straps, needs a new drop check
 before the block can be used.
@@ -235,12 +239,12 @@ Clocks
 
 ``clk`` is the only clock input, 158.976 MHz (6.29 ns) in functional mode and
 25 MHz in scan shift. The block's tree reaches its registers on average
-1.05 ns (fast corner), 1.52 ns (typical) and 2.35 ns (slow corner) after the
-pin, with a skew of 0.27 ns at the slow corner (sign-off's clocks check on
-the base of release 1.2). The Liberty views carry this insertion delay, so
-balance the chip's tree to it. Release 1.1 reached its registers at 2.22 ns
-and release 1.0 at 3.45 ns (slow corner), so a chip balanced to their views
-must be balanced again. Since release 1.2, 79 clock gates below the lanes'
+1.00 ns (fast corner), 1.45 ns (typical) and 2.23 ns (slow corner) after the
+pin, with a skew of 0.28 ns at the slow corner (sign-off's clocks check on
+the base of release 2.0, run 39). The Liberty views carry this insertion
+delay, so balance the chip's tree to it. Release 1.2 reached its registers at
+2.35 ns, release 1.1 at 2.22 ns and release 1.0 at 3.45 ns (slow corner), so a
+chip balanced to their views must be balanced again. Since release 1.2, 79 clock gates below the lanes'
 and correlators' own stop the registers that hold their value, so the
 block's supply current follows its activity more closely than before
 (section Power). The AXI clock is
@@ -261,7 +265,7 @@ bump map is approved, and take the matching views.
 Spare cells
 -----------
 
-The base layout holds 139 groups of spare cells for a fix in the metal
+The base layout holds 133 groups of spare cells (release 2.0) for a fix in the metal
 layers after tape-out, and the ECO revision keeps them. Join engine
 specification, section Spare cells, gives the cells of a group and where
 the groups stand. Every spare instance is named
@@ -308,7 +312,9 @@ fixed, so its legalization never moves them, and its repair works only on
 the cones of the coefficient ports, which no spare is part of, and marks
 every other cell do-not-touch while it runs. On the base of run 37 the ECO's
 final DEF has the same 1,946 spare cells as the base, each with the same
-type, place and orientation and the same net on each of its 4,170 pins.
+type, place and orientation and the same net on each of its 4,170 pins. In release 2.0 (run 39) the ECO's final DEF places the same
+1,862 spare cells as the base, each with the same type, place and
+orientation (their pins' nets were not compared in that run).
 
 Hand-off views
 --------------

@@ -400,6 +400,27 @@ default.
      - 0
      - 0
      - 2.340 mm2 of cells, 64.7%; 153,244 cells, 1,946 of them spares
+   * - 38
+     - fab2921
+     - Release run of release 2.0, stopped after the base's sign-off: goals
+       failed on the pending row of the die goal that the outline meets
+     - +0.051 (sign-off)
+     - 0
+     - +0.033 (sign-off)
+     - 0
+     - 0
+     - 2.245 mm2, 66.4%, 6.978 mm2 die; 62.08 mW
+   * - 39
+     - 78c2bb2
+     - Release 2.0: ``make signoff`` from a clean checkout and an empty
+       build folder, both revisions and the hand-off views
+     - base +0.051, ECO +0.054 (sign-off)
+     - base 0, ECO 0
+     - base +0.033, ECO +0.033 (sign-off)
+     - 0
+     - 0
+     - 2.245 mm2 of cells, 66.4%, die 6.978 mm2; 62.08 mW, idle 14.90 mW;
+       ECO 613 cells added and moved
 
 Run 7 is a trial of the outline. From run 8 on, the committed floorplan is
 the freeze outline, and setup and hold are given after extraction: the flow's
@@ -439,7 +460,7 @@ run by the whole sign-off.
    * - antenna.rst
      - the antenna data of the hand-off LEF and the stricter antenna deck
    * - release.rst
-     - 20, 21, 27, 30
+     - 20, 21, 27, 30, 38, 39
    * - area.rst
      - release 1.2's area by class, module, stage and datapath item (run 30)
    * - model_hold.rst

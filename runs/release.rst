@@ -10,6 +10,178 @@ builds and reads back the hand-off views of both revisions. Both sign-offs
 record their figures in ``runs/signoff.csv``. A release is named by the
 commit that its run was made from.
 
+Release 2.0 (run 39)
+--------------------
+
+Run 39 is ``make signoff`` from a clean checkout of commit 78c2bb2 into an
+empty build folder linked outside the checkout, with the locked limits beside
+it, on this 15-core machine. It ran from 21:16 to about 23:00. It is the first release on
+the derivative outline (3235.36 x 2156.8 um, section Area of the
+specification), with the complex products from three multiplications, the
+memories' shared ties and 1,862 spare cells. The base's final DEF is the
+same, byte for byte, as those of runs 36 and 38 (sha256 46e2fa8f...).
+
+Run 38, the first release run of this outline (commit fab2921), passed every
+check of the base's sign-off but goals, which failed on the pending list::
+
+  FAIL  goals        5 of 6 items passed
+        fail pending/die_area_um2: nothing fails under the pending row join_engine:goals:die_area_um2: remove the row
+
+The die goal was met, and the row that had listed it since the lock was
+copied had not been taken out. Commit 78c2bb2 empties the pending list, and
+run 39 starts again from a clean checkout. Run 38 stopped there, so its ECO
+revision was never built.
+
+Base revision
+^^^^^^^^^^^^^
+
+::
+
+  PASS  lock         3 of 3 items passed
+  PASS  bench        15 of 15 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  slack        39 of 39 items passed
+  PASS  clocks       13 of 13 items passed
+  PASS  power        3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  rtl          7 of 7 items passed
+        note: not a full proof: 2248 of 56288 compare points rest on 20000 random cycles
+  PASS  goals        5 of 5 items passed
+  figures: bench_join_cycles=6799 bench_update_cycles=53 synth_cells=1.2385e+05 die_area_um2=6.978e+06
+    cell_area_um2=2.2454e+06 power_mw=62.076 setup_slack_ns=0.051418 hold_slack_ns=0.033008
+  SIGNOFF PASS join_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's checks passed on the same layout: the layout check
+(utilization 66.4% within 65.5 to 66.5%, 24 macros facing their channels,
+halos clear, 708 pins on their sides, 144,379 signal nets routed, 8 chains of
+2,069 and 2,070 flops), the slack check (setup +0.053 ns, hold +0.025 ns,
+2 ps and 8 ps from sign-off's), and the scan shift and reset simulations,
+each with its fault run caught. The global route has no overflow, and the
+router reports no DRC. The spare list passes (1,463 spare gates and flops,
+1.02% of the standard cells, by the spare list script on run 39's DEF). The
+clock-tree report counts 4,340 cells (4,256 buffers and inverters and 84
+clock gates), 11 to 18 cells from the pin to a sink, and 1,768 hold buffers
+were added after the tree. Idle power on the idle bench is 14.90 mW
+(``make idle-power``), 2.6 mW more than release 1.2's, and the workload
+draws 2.4 mW more. The clock takes 1.7 mW of the workload's increase, with
+133 spare flops, which take a clock edge in every cycle, and 239 more tree
+buffers. The rest was not split further.
+
+.. list-table:: Base, worst paths of each mode and corner (sign-off, ns)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, slow
+     - +0.051, ``s_axi_phase`` to ``axi_phase_q``
+     - +0.128, lane 1's correlator ``sum[60]`` to its first correlation
+       macro
+   * - func, typical
+     - +0.421, as at slow
+     - +0.069, as at slow
+   * - func, fast
+     - +0.640, as at slow
+     - +0.033, as at slow
+   * - shift, slow
+     - +14.344, ``rst_n`` to lane 0's slice 3 ``second_load``
+     - +0.127, as in func
+   * - shift, typical
+     - +16.487, as at slow
+     - +0.069, as in func
+   * - shift, fast
+     - +17.659, ``rst_n`` to coefficient-out's ``delivered[3]``
+     - +0.033, as in func
+
+``s_axi_phase`` keeps the thinnest setup margin, as in every release: the
+fast corner's hold needs a 0.33 ns delay cell on that input, and the 5.0 ns
+budget leaves 1.29 ns inside the block.
+
+.. list-table:: Release 1.2 against release 2.0 (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 30)
+     - Release 2.0 (run 39)
+   * - Die
+     - 3312 x 2208 um, 7,312,896 um2
+     - 3235.36 x 2156.8 um, 6,978,024 um2
+   * - Standard cells
+     - 151,087, 2.309 mm2
+     - 143,852, 2.245 mm2 (1,862 spares, 0.023 mm2)
+   * - Utilization (layout check)
+     - 64.3%
+     - 66.4%
+   * - Synthesized cells
+     - 127,102
+     - 123,851
+   * - Clock tree, mean latency, skew, port skew (slow)
+     - 2.35 ns, 0.274 ns, 0.121 ns
+     - 2.23 ns, 0.281 ns, 0.142 ns
+   * - Hold buffers
+     - 1,487
+     - 1,768
+   * - Workload power, clock share (typical)
+     - 59.71 mW, 11.31 mW
+     - 62.08 mW, 13.00 mW
+   * - Idle power
+     - 12.31 mW
+     - 14.90 mW
+   * - Static IR drop
+     - 0.162%
+     - 0.181%
+
+The run record Area gives the area by module and class before and after,
+and the run record Derivative outline the runs that fitted the outline.
+
+ECO revision
+^^^^^^^^^^^^
+
+The ECO stage built the ECO revision on run 39's base by its scripts, with
+the coefficient-out pins on the west half of the north edge (x 1364.40 to
+1611.12 um, in bus order) and the ECO budgets::
+
+  PASS  lock         2 of 2 items passed
+  PASS  slack        39 of 39 items passed
+  PASS  frozen       8 of 8 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  rtl          7 of 7 items passed
+        note: not a full proof: 2254 of 56288 compare points rest on 20000 random cycles
+  PASS  goals        6 of 6 items passed
+  PASS  faults       1 of 1 items passed
+  SIGNOFF PASS join_engine_eco: 31 passed; not applicable: rebuilt, levels, record
+
+Sign-off counts 185 cells added, 428 moved, 41 resized and 30 removed, 613
+added and moved against the bound of 7,192. The worst setup path is
+``s_axi_phase`` again (+0.054 ns at the slow corner), and the tightest ECO
+port path ``coef_in_valid`` into coefficient-in's ready register (+0.092
+ns). Hold and the worst paths of every mode and corner are those of the base
+within 3 ps (+0.033 ns at the fast corner, lane 1's correlator ``sum[60]``
+into its macro). The ECO's static drop is 0.183% and its workload power
+62.04 mW. The ECO check found the 24 macros, the supply wiring, every flop's
+clock net and the eight chains unchanged, and the ECO's final DEF places the
+same 1,862 spare cells as the base, each with the same master, place and
+orientation.
+
+Antennas
+^^^^^^^^
+
+``make antenna-strict`` ran the stricter copy of the kit's antenna deck on
+both revisions' GDS of run 39 (34 minutes each, one thread). Both pass
+with no violation and no gate over its limit::
+
+  rule               violations
+  total                       0
+  gates over their limit: 0, 0 of them may stand, 0 break it; 0 violations without a ratio
+  antenna_strict: PASS
+
+As before, the chip's wiring is not in these layouts, so neither deck sees
+the nets across the block's edge.
+
 Release 1.2 (run 30)
 --------------------
 
