@@ -15,7 +15,7 @@ Release 2.0 (run 39)
 
 Run 39 is ``make signoff`` from a clean checkout of commit 78c2bb2 into an
 empty build folder linked outside the checkout, with the locked limits beside
-it, on this 15-core machine. It ran from 21:16 to about 23:00. It is the first release on
+it, on this 15-core machine. It took 1 hour 42 minutes. It is the first release on
 the derivative outline (3235.36 x 2156.8 um, section Area of the
 specification), with the complex products from three multiplications, the
 memories' shared ties and 1,862 spare cells. The base's final DEF is the
@@ -166,6 +166,17 @@ into its macro). The ECO's static drop is 0.183% and its workload power
 clock net and the eight chains unchanged, and the ECO's final DEF places the
 same 1,862 spare cells as the base, each with the same master, place and
 orientation.
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+``make handoff`` built and read back every view of both revisions, and its
+fault run was caught. The fast timing models, written from constraints
+without driving cells, read hold +0.003 ns (base) and +0.002 ns (ECO) with
+the chip's minimum input delay of 0.010 ns on ``coef_in_data`` (integration
+notes). Their worst hold path now runs from ``scan_in[0]`` into a scan input
+in lane 1's reciprocal, not from ``coef_in_data``, and it is not traced
+further. Sign-off's hold, with the specified drivers, is +0.033 ns.
 
 Antennas
 ^^^^^^^^
