@@ -94,6 +94,7 @@ class JoinEngine:
         self.mask_inactive = mask_inactive
         self.flags = 0
         self.singular_count = 0
+        self.saturation_count = 0
         self.discards = [0, 0, 0]
         self.loaded = False
         self.phase = "idle"
@@ -216,6 +217,7 @@ class JoinEngine:
             raise RuntimeError("START before load and acquisition")
         self.phase = "updating"
         self.singular_count = 0
+        self.saturation_count = 0
         self.updates = []
         for group in range(GROUPS):
             matrix = [unpack_column(self.memories.read_column(group, column)) for column in range(COLUMNS)]
@@ -267,10 +269,12 @@ class JoinEngine:
         self.updates.append(record)
 
         # Skip a singular update
-        # A clamp in the vector pass before the test still sets SATURATION.
+        # A clamp in the vector pass before the test still sets SATURATION
+        # and still counts in SATURATION_COUNT.
         if record["singular"]:
             self.flags |= FLAG_SINGULAR
             self.singular_count += 1
+            self.saturation_count += record["vector_clamps"] > 0
             return
         r = self.reciprocal(real, imag, magnitude)
         z = [self.sat(self.rnd_sum([cmul(y_k, r)])) for y_k in y]
@@ -280,6 +284,9 @@ class JoinEngine:
                 matrix[i][k] = self.sat((matrix[i][k][0] - rnd(product[0]), matrix[i][k][1] - rnd(product[1])))
         record["reciprocal"] = r
         record["clamps"] = self.clamps - clamps
+
+        # Count the update once however many parts it clamped
+        self.saturation_count += record["clamps"] > 0
 
     # Take the reciprocal by table and one Newton step
     def reciprocal(self, real, imag, magnitude):
