@@ -957,10 +957,15 @@ module saturation_count_tb;
     run_step(STEP_JOIN, "workload");
   endtask
 
-  // Each join starts from a higher count than its own final one
+  // Follow every join with one that starts lower or clamps in its first update
+  // A count left over shows at the first read of a join that ends lower.
+  // The last updates of saturation_mixed clamp and the first ones of
+  // saturation_every_update too, so a record of one join still open at the
+  // next START must not hide the first clamp of that START.
   task automatic test_crafted_cases();
     run_step(STEP_JOIN, "saturation_every_update");
     run_step(STEP_JOIN, "saturation_mixed");
+    run_step(STEP_JOIN, "saturation_every_update");
     run_step(STEP_JOIN, "saturation_singular");
   endtask
 
