@@ -27,12 +27,12 @@ count-cases-check:
 	diff -r -x README.rst $(COUNT_FOLDER) $(COUNT_WORK)/cases
 	@echo "count-cases-check: committed counts and crafted cases equal the generator's"
 
-# List the bench on the patched RTL (metal) or on release 2.0 (release) and build it in Verilator,
-# in folder $(1)
-# The patched copy of the RTL comes from the metal-rtl rule, which lists it in compile order
-# without the kit's models.
+# Take the patched copy of the RTL from the metal-rtl rule, which lists it in compile order without
+# the kit's models
 COUNT_DESIGN = $(if $(filter metal,$(COUNT_RTL)),metal-rtl)
 
+# List the bench on the patched RTL (metal) or on release 2.0 (release) and build it in Verilator,
+# in folder $(1)
 define count_build
 	@mkdir -p $(1)
 	@if [ "$(2)" = metal ]; then \
