@@ -579,6 +579,60 @@ before the write; otherwise it returns the value after every write taken
 before it. A command takes effect in the core within four ``clk`` cycles
 after its write is taken, so STATUS read after ``s_axi_bvalid`` shows it.
 
+Metal revision
+--------------
+
+Release 2.1 is a metal revision of release 2.0 (base and ECO revision)
+that adds one read-only register. Every other word of the 1,024, every
+port and every cycle is as in release 2.0, and ID is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x044
+     - SATURATION_COUNT
+     - RO
+     - 0
+     - [9:0] rank-one updates since START in which a saturation was
+       reported, over both lanes
+
+The count advances once for every update of a tone group that clamps at
+least one value and so sets SATURATION (``x``, ``y``, ``r``, ``z`` or a
+written coefficient), however many values it clamps. An update that clamps
+in its vector pass and then proves singular counts. A START with two
+joiners applies at most 4 x 128 = 512 updates, so the count never wraps.
+
+A lane reports the clamps of an update's write pass, ``r`` and ``z`` up to
+five cycles into the next update's period (or into the drain after its last
+update), and the first clamp of an update no sooner than its thirteenth cycle.
+Each report is counted with the update that made it, because a lane's
+record of the current update is closed at the seventh and eighth cycles of
+the next update's period. The count is final before STATUS.UPDATING falls,
+so it is final when DONE is set, and reads during an update never decrease.
+
+.. list-table:: SATURATION_COUNT access
+   :header-rows: 1
+
+   * - Access
+     - Outcome
+   * - Read
+     - OKAY, the count (release 2.0: SLVERR, 0)
+   * - Read while the core is in reset (STATUS.CORE_RESET)
+     - OKAY, 0
+   * - Write
+     - SLVERR, no effect (as in release 2.0)
+   * - Accepted START
+     - clears the count
+   * - ``rst_n``
+     - clears the count
+   * - ACQUIRE, LOAD, ABORT, ``s_axi_aresetn``
+     - no effect on the count
+
 Throughput
 ----------
 

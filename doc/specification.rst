@@ -1859,6 +1859,217 @@ sign-off's count (551 added and moved, 0.36% of the base's standard cells),
 because most of the port buffers only had to move to the new pins.
 Integration notes, section ECO, gives the pins of both revisions.
 
+Metal revision
+--------------
+
+Release 2.1 is a change of function made after tape-out in the metal and
+via masks alone. It adds the read-only register SATURATION_COUNT, which
+counts the rank-one updates since START in which a lane reported a
+saturation, so that firmware can judge how far to shift the estimates
+(SCALE) before the next join. Interface, section Metal revision, gives the
+register as software sees it. The change is made on both routed databases
+of release 2.0, the base and the ECO revision, from the spare cells that
+release 2.0 placed (section Spare cells on the derivative outline), so each
+chip keeps its base masks. The RTL, flow and ECO scripts of release 2.0 stay
+as they are and still build both databases.
+
+Function
+~~~~~~~~
+
+The events counted are those that set FLAGS.SATURATION during the update
+phase: a clamp of ``x``, ``y``, ``Re r`` or ``Im r``, ``z`` or a written
+coefficient (Interface, section Arithmetic of the update). An update counts
+once, however many clamps it makes. A clamp in the vector pass of an update
+that then proves singular counts, as it sets SATURATION. The count is
+therefore the number of (tone group, update) pairs with a clamp, summed over
+both lanes, at most 4 x 128 = 512, so ten bits never wrap.
+
+A lane reports a clamp some cycles after it is made, so the reports of one
+update reach lane control during the next update's period. The update
+period is 53 cycles at two lanes (51 at four), counted by lane control's
+``phase``. The reports arrive as follows, relative to the update's own
+phase 0:
+
+.. list-table:: Saturation reports of one update at lane control
+   :header-rows: 1
+
+   * - Clamp
+     - Reported at phase (two lanes)
+   * - ``y`` of a row update (partial sums taken at phases 11 to 25)
+     - 12 to 26
+   * - ``x`` of a column update (finalize commands at phases 19 and 20,
+       out to the slice, its flag, the relay and the event flop)
+     - 25 and 26
+   * - ``r`` (phase 34) and ``z`` (phases 35 to 49)
+     - 35 to 50
+   * - written coefficients (write-back commands at phases 37 to 51, two
+       stages out to the slice, its flag, the relay and the event flop)
+     - 43 to 57, that is up to phase 4 of the next update's period, or
+       the fifth cycle of the drain after a lane's last update
+
+No report of an update comes before its phase 12, and none after phase 4 of
+the following period. At four lanes, with one register stage fewer each way,
+the bounds are phase 10 and phase 2. Each lane therefore keeps one
+record bit, ``saturated``, which is set by a report and closed at phases 6
+and 7 of every update's period (``record_close``, decoded in lane control
+from ``state`` and ``phase``). The first report after a close counts the
+update. A report in a close cycle would count as a new update, and an RTL
+assertion holds that none arrives then. The last update's record is never
+closed, and the next START's first update closes it before its own first
+report.
+
+.. code-block:: text
+
+   first_event[l] = saturation_event[l] & ~saturated[l]
+   saturated[l]  <= saturation_event[l] | (saturated[l] & ~record_close[l])
+   count         <= update_start ? 0 : count + sum over l of first_event[l]
+
+``update_start`` is the sequencer's registered accepted START, one cycle
+after the acceptance and many cycles before the first report. Both the
+record bits and the count are reset by the core reset. The count can only
+rise during an update, so reads during an update never decrease. The last
+report of a lane comes at the fifth cycle of its drain, and the lane reports
+idle only after the sixth, so the count is final before STATUS.UPDATING
+falls, and therefore before UNLOADING and DONE.
+
+The register file answers word 0x011 (offset 0x044) with OKAY and the count
+in bits 9:0. While the core is in reset it returns 0, as it does for
+SINGULAR_COUNT, because the core's flops clear two cycles after CORE_RESET
+rises. A write returns SLVERR, as release 2.0 answered there, with no
+effect. Every other word, port and cycle is as in release 2.0.
+
+RTL patch
+~~~~~~~~~
+
+The patch adds two modules and wires them in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Content
+   * - ``saturation_count`` (core clock, core reset)
+     - the record bits, the ten count flops and the adder
+   * - ``saturation_read`` (combinational, in the register file)
+     - the word decode and the override of the read data and response
+       registers' next state
+   * - ``lane_control``, ``lane``
+     - the output ``record_close``
+   * - ``register_file``, ``join_engine``
+     - the override in front of ``s_axi_rdata[9:0]`` and ``s_axi_rresp[1]``,
+       the count's port and the instances
+
+The override takes the next state of the read data registers as release
+2.0 computes it (``read_data_next``, the data on a taken read and the held
+data otherwise) and replaces it on a taken read of word 0x011:
+
+.. code-block:: text
+
+   count_read = read_taken & (read_word == 0x011)
+   read_data  = (count_read & ~core_in_reset) ? count : read_data_next
+   read_error = read_error_next & ~count_read
+
+``read_error`` is bit 1 of the response (SLVERR), which is set for this word
+in release 2.0 and cleared now.
+
+Logic in spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The patch is mapped onto the spare types alone (nand2, nor2, a21oi, a22oi,
+inv_2, buf_2, mux2 and the scan flop). A trial mapping of the two modules
+gives 12 flops and 82 gates:
+
+.. list-table:: Trial mapping of the patch
+   :header-rows: 1
+
+   * - Part
+     - Flops
+     - Gates by type
+   * - ``saturation_count``
+     - 12
+     - 21 nor2, 14 nand2, 13 inv, 7 a21oi, 1 mux2
+   * - ``saturation_read``
+     - 0
+     - 10 mux2, 6 nand2, 6 nor2, 4 inv
+   * - ``record_close`` (two lanes) and ``core_in_reset``
+     - 0
+     - about 12 more gates
+
+A group holds one flop, so the 12 flops take 12 groups, and the mux2 (one
+per group) take 11. The nor2, two per group, need at least 14 groups. The
+patch therefore spreads over about 16 to 20 of the 133 groups. The logic
+that a group joins decides where it is taken: the record bits beside their
+lane's control (lane 0 at about (1300, 680) um, lane 1 at about (1000, 1320)
+um), the count between the lanes, and the read override beside the read
+data registers in the west strip (about (70, 190) um). The script that maps
+the patch places every new cell at the mean place of the pins it joins,
+repeats that until the places settle, and then takes for each cell the
+nearest free spare of its type, flops first. The nearest groups to the read
+data registers stand 100 to 450 um away (the west strip's group of band 0
+and the first four groups of band 0's west channel), and the nearest to the
+lanes about 100 to 300 um. A net longer than 600 um is driven through a spare
+``buf_2``. The as-built subsection gives the groups taken and their
+distances.
+
+A used flop keeps its clock leaf on the free ``clk``, its scan input and
+enable and its place in its chain, so the chains keep their order and
+lengths. Its ``D`` and ``RESET_B`` move from the ties to the patch's logic and
+to the core reset, taken from the nearest leaf of the core reset's buffer
+tree. A used gate's inputs move from the ties to the patch's nets.
+
+Timing
+~~~~~~
+
+.. list-table:: New paths in functional mode
+   :header-rows: 1
+
+   * - From
+     - To
+     - Budget
+   * - ``saturation_event``, ``state`` and ``phase`` of each lane (gated lane
+       clock)
+     - record bits and count (free ``clk``)
+     - 6.29 ns
+   * - record bits, count, ``update_start``
+     - count
+     - 6.29 ns
+   * - count, core reset stages (``clk``)
+     - read data registers (``axi_clk``)
+     - 6.29 ns, one core period between the edges
+   * - ``read_word``, ``read_ready`` (``axi_clk``)
+     - read data and response registers (``axi_clk``)
+     - 12.58 ns
+   * - core reset tree
+     - ``RESET_B`` of the used flops
+     - recovery and removal at 6.29 ns
+
+No exception is added. The flops of the lanes and the spare flops are on
+leaves of one tree with a skew of 0.281 ns, and a fast-corner hold miss is
+mended by a spare ``buf_2`` as a delay or by a longer route. In scan shift
+the used flops shift as before, and their new functional inputs are timed
+at 40 ns. Hold in shift mode is checked like every other mode.
+
+Masks
+~~~~~
+
+Only Metal1 to Metal4 and Via1 to Via3 are made again. The changed nets are
+routed with every other net held, on Metal1 to Metal4, so Metal5, Via4,
+TopVia1 and TopMetal1 stay as released, and sign-off holds them unchanged
+with the base layers (every cell, filler and tap in its place), the clock
+tree, the pins and the outline. An antenna on a changed net is mended by
+its route, since a diode would be a new cell. A script lists the nets whose
+wiring changed and fails if a clock net is among them, and another compares
+the GDS of each revision with its release 2.0 GDS layer by layer and lists
+the layers that differ, which are the masks to make again.
+
+Spares left
+~~~~~~~~~~~
+
+After the change every region (the areas of section Spare cells) must keep
+at least half of each spare type that it holds, rounded down, unused: inputs
+on their ties and outputs open. The spare list check counts them by type and
+region against that minimum.
+
 Status
 ------
 
