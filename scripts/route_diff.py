@@ -59,10 +59,11 @@ def parse_paths(status, tokens, library, special, elements):
                 values = path[index + 1:close]
                 x = current[0] if values[0] == "*" else int(values[0])
                 y = current[1] if values[1] == "*" else int(values[1])
-                point = (x, y, values[2] if len(values) > 2 else "")
+                point = (x, y, f" {values[2]}" if len(values) > 2 else "")
                 if current is not None:
                     ends = sorted((current, point))
-                    elements.append(f"{head} {layer} {mask}({ends[0]})-({ends[1]})")
+                    elements.append(f"{head} {layer} {mask}({ends[0][0]} {ends[0][1]}{ends[0][2]}) "
+                                    f"({ends[1][0]} {ends[1][1]}{ends[1][2]})")
                     mask = ""
                 current = point
                 index = close + 1
