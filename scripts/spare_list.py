@@ -7,6 +7,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+from layout_text import DefText, ReadError
+
 SPARE = re.compile(r"^spare_(\w+?)_(\d+)_(tie_\w+|[a-z]+\d*)$")
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+)(?: .*?)?\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", re.M)
 ROW = re.compile(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0", re.M)
@@ -24,6 +26,9 @@ CROWDING = 0.5
 # Rows and sites between the sample points of the reach check
 SAMPLE_ROWS = 4
 SAMPLE_STEP_UM = 20.0
+OUTPUT_PINS = {"X", "Y", "Q", "L_HI", "L_LO"}
+# Flop pins that stay on the clock and scan nets of the start layout
+SCAN_PINS = {"CLK", "SCD", "SCE"}
 
 
 def read_def(path):
@@ -44,10 +49,116 @@ def is_standard_cell(master):
     return master.startswith("sg13g2_") and not re.match(r"sg13g2_(fill|decap)_\d+$", master)
 
 
+def spare_type(master):
+    """Short type name of a spare master (nand2, inv_2, flop)."""
+    if master.startswith("sg13g2_sdf"):
+        return "flop"
+    return re.sub(r"_1$", "", master.removeprefix("sg13g2_"))
+
+
+def pin_nets(nets):
+    """(instance, pin) to net, and net to its connections."""
+    net_of = {}
+    for name, (connections, _) in nets.items():
+        for connection in connections:
+            net_of[connection] = name
+    return net_of
+
+
+def check_use(final_path, start_path):
+    """Sort the spares of a final DEF into used and left against the start DEF, and hold the left ones to the minimum."""
+    layouts = []
+    for path in (start_path, final_path):
+        print(f"spare use: reading {path}")
+        layout = DefText(path)
+        components = layout.components()
+        nets = layout.nets()
+        layouts.append((components, nets, pin_nets(nets)))
+    (start_cells, start_nets, start_net_of), (final_cells, final_nets, final_net_of) = layouts
+
+    # Find each group's tie nets in the final layout
+    ties = {}
+    for name, (connections, _) in final_nets.items():
+        for cell, pin in connections:
+            match = SPARE.match(cell)
+            if match and match.group(3).startswith("tie_") and pin in ("L_HI", "L_LO"):
+                ties[name] = (match.group(1), match.group(2))
+
+    # Collect the connected pins of every spare in either layout
+    pins_of = defaultdict(set)
+    for net_of in (start_net_of, final_net_of):
+        for cell, pin in net_of:
+            if cell.startswith("spare_"):
+                pins_of[cell].add(pin)
+
+    # Sort every spare gate and flop into used or left
+    placed = defaultdict(Counter)
+    left = defaultdict(Counter)
+    used = []
+    for cell, (master, *_) in sorted(final_cells.items()):
+        match = SPARE.match(cell)
+        if not match or match.group(3).startswith("tie_"):
+            continue
+        area, index, _ = match.groups()
+        kind = spare_type(master)
+        placed[area][kind] += 1
+        reasons = []
+        if cell not in start_cells or start_cells[cell] != final_cells[cell]:
+            reasons.append("added, moved or resized")
+        for pin in sorted(pins_of[cell]):
+            net = final_net_of.get((cell, pin))
+            loads = set(final_nets[net][0]) - {(cell, pin)} if net else set()
+            if pin in OUTPUT_PINS and kind == "flop":
+                start_net = start_net_of.get((cell, pin))
+                start_loads = set(start_nets[start_net][0]) - {(cell, pin)} if start_net else set()
+                if loads != start_loads:
+                    reasons.append(f"{pin} drives {len(loads - start_loads)} new loads")
+            elif pin in OUTPUT_PINS:
+                if loads:
+                    reasons.append(f"{pin} drives {len(loads)} loads")
+            elif kind == "flop" and pin in SCAN_PINS:
+                if net != start_net_of.get((cell, pin)):
+                    reasons.append(f"{pin} moved to {net}")
+            elif ties.get(net) != (area, index):
+                reasons.append(f"{pin} on {net or 'no net'} (no tie)")
+        if reasons:
+            used.append((cell, kind, ", ".join(reasons)))
+        else:
+            left[area][kind] += 1
+    return placed, left, used
+
+
+def report_use(placed, left, used):
+    """Print the used spares and the spares left by area and type, and return the failures."""
+    print(f"spare use: {len(used)} spare gates and flops used")
+    for cell, kind, reason in used[:40]:
+        print(f"spare use:   {cell} ({kind}): {reason}")
+    if len(used) > 40:
+        print(f"spare use:   ... {len(used) - 40} more")
+    kinds = sorted({kind for counts in placed.values() for kind in counts})
+    print(f"{'area (left/placed)':<24} " + " ".join(f"{kind:>7}" for kind in kinds))
+    failures = []
+    for area in sorted(placed):
+        print(f"{area:<24} " + " ".join(f"{left[area][kind]}/{placed[area][kind]}".rjust(7) for kind in kinds))
+        for kind in kinds:
+            minimum = placed[area][kind] // 2
+            if left[area][kind] < minimum:
+                failures.append(f"use: {area} has {left[area][kind]} {kind} left of {placed[area][kind]} placed "
+                                f"(at least {minimum})")
+    total_left = sum(sum(counts.values()) for counts in left.values())
+    total = sum(sum(counts.values()) for counts in placed.values())
+    print(f"spare use: {total_left} of {total} spare gates and flops left, "
+          f"{sum(1 for area in placed for kind in placed[area] if left[area][kind] >= placed[area][kind] // 2)} "
+          f"of {sum(len(counts) for counts in placed.values())} area and type counts at or above half")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="List the spare cells of a DEF and check their count and spread")
     parser.add_argument("def_file")
     parser.add_argument("--list", help="write every spare cell with its type and location to this file")
+    parser.add_argument("--used", metavar="START_DEF",
+                        help="also list the spares that the DEF uses against this start layout, by area and type")
     options = parser.parse_args()
 
     print(f"spare list: reading {options.def_file}")
@@ -158,6 +269,13 @@ def main():
         print(f"PASS crowding: {line}")
     else:
         failures.append(f"crowding: {line}")
+
+    # Sort the spares into used and left
+    if options.used:
+        try:
+            failures.extend(report_use(*check_use(options.def_file, options.used)))
+        except ReadError as error:
+            failures.append(f"read: {error}")
 
     # Give the verdict
     for failure in failures:
