@@ -50,7 +50,7 @@ class LayerDifferences:
 
     def compare(self, top):
         self.tops = [layout.cell(top) for layout in (self.start, self.final)]
-        return self.diff.compare(self.tops[0], self.tops[1], db.LayoutDiff.Verbose)
+        return self.diff.compare(self.tops[0], self.tops[1], db.LayoutDiff.Verbose | db.LayoutDiff.NoProperties)
 
     def layers_of(self, layout, cell_index):
         """Layers that a cell or any cell below it carries."""
