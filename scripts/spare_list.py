@@ -95,16 +95,16 @@ def check_use(final_path, start_path):
     placed = defaultdict(Counter)
     left = defaultdict(Counter)
     used = []
-    for cell, (master, *_) in sorted(final_cells.items()):
+    for cell in sorted(start_cells.keys() | final_cells.keys()):
         match = SPARE.match(cell)
         if not match or match.group(3).startswith("tie_"):
             continue
         area, index, _ = match.groups()
-        kind = spare_type(master)
+        kind = spare_type((start_cells.get(cell) or final_cells[cell])[0])
         placed[area][kind] += 1
         reasons = []
-        if cell not in start_cells or start_cells[cell] != final_cells[cell]:
-            reasons.append("added, moved or resized")
+        if start_cells.get(cell) != final_cells.get(cell):
+            reasons.append("added, removed, moved or resized")
         for pin in sorted(pins_of[cell]):
             net = final_net_of.get((cell, pin))
             loads = set(final_nets[net][0]) - {(cell, pin)} if net else set()
@@ -158,8 +158,19 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--list", help="write every spare cell with its type and location to this file")
     parser.add_argument("--used", metavar="START_DEF",
-                        help="also list the spares that the DEF uses against this start layout, by area and type")
+                        help="list the spares that the DEF uses against this start layout by area and type instead")
     options = parser.parse_args()
+
+    # Sort the spares into used and left
+    if options.used:
+        try:
+            failures = report_use(*check_use(options.def_file, options.used))
+        except ReadError as error:
+            failures = [f"read: {error}"]
+        for failure in failures:
+            print(f"FAIL {failure}")
+        print(f"spare use: {'FAIL' if failures else 'PASS'}")
+        return 1 if failures else 0
 
     print(f"spare list: reading {options.def_file}")
     units, components, rows, blockages = read_def(options.def_file)
@@ -269,13 +280,6 @@ def main():
         print(f"PASS crowding: {line}")
     else:
         failures.append(f"crowding: {line}")
-
-    # Sort the spares into used and left
-    if options.used:
-        try:
-            failures.extend(report_use(*check_use(options.def_file, options.used)))
-        except ReadError as error:
-            failures.append(f"read: {error}")
 
     # Give the verdict
     for failure in failures:
