@@ -358,3 +358,5 @@ include $(PROJECT_DIR)/handoff.mk
 include $(PROJECT_DIR)/power.mk
 include $(PROJECT_DIR)/area.mk
 include $(PROJECT_DIR)/spares.mk
+include $(PROJECT_DIR)/metal.mk
+include $(PROJECT_DIR)/metal_checks.mk
