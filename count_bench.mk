@@ -5,7 +5,7 @@ COUNT_FOLDER := tests/cases/eco_saturation_count
 COUNT_RTL ?= metal
 COUNT_TESTS ?= registers locked_cases crafted_cases start_clear core_reset
 COUNT_GATE_TESTS ?= $(COUNT_TESTS)
-METAL_FILES := $(BUILD)/metal/rtl/files.f
+METAL_FILES ?= $(BUILD)/metal/rtl/files.f
 COUNT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 COUNT_MODELS = $(COUNT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(COUNT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(PROJECT_DIR)/tests/clock_gate_cell.sv
