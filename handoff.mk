@@ -96,11 +96,17 @@ $(HANDOFF_VIEW)_shift.sdc: FORCE
 	@tclsh scripts/handoff_sdc.tcl $(PROJECT_DIR) $(HANDOFF_SHIFT_SDC) $@.new
 	$(call replace_if_changed,$@)
 
-# Drop the driving cells from the functional constraints of the timing models
+# Inputs that the timing models leave untimed
+# The kit's scan flops check SCD against the clock whatever SCE is, so the timer keeps those checks with
+# scan_en held low. No functional edge takes a scan input, so the models give them no arcs.
+HANDOFF_UNTIMED_INPUTS := scan_in*
+
+# Drop the driving cells from the functional constraints of the timing models, and cut the untimed inputs
 # The model would otherwise count the clock port's driving cell into every arc, and the top adds its own.
-$(HANDOFF_WORK)/model.sdc: $(HANDOFF_VIEW)_func.sdc
+$(HANDOFF_WORK)/model.sdc: $(HANDOFF_VIEW)_func.sdc FORCE
 	@mkdir -p $(@D)
 	@sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@.new
+	@printf '\n%s\n' 'set_false_path -from [get_ports {$(HANDOFF_UNTIMED_INPUTS)}]' >> $@.new
 	@! grep -n set_driving_cell $@.new || { echo "handoff: a driving cell is left in $@"; exit 1; }
 	$(call replace_if_changed,$@)
 
@@ -141,13 +147,13 @@ HANDOFF_MIN_INPUT_DELAYS ?= coef_in_data* 0.010
 
 $(HANDOFF_MODEL_STAMPS): $(HANDOFF_WORK)/model_%.sha: $(HANDOFF_VIEW)_%.spef $(HANDOFF_WORK)/model.sdc FORCE
 	@$(STAMP) $@ $(HANDOFF_ODB) $(HANDOFF_VIEW)_$*.spef $(HANDOFF_WORK)/model.sdc flow/config.mk tools/tools.mk \
-	  scripts/handoff_model.tcl -- "min_input_delays=$(HANDOFF_MIN_INPUT_DELAYS)"
+	  scripts/handoff_model.tcl -- "min_input_delays=$(HANDOFF_MIN_INPUT_DELAYS)" "untimed_inputs=$(HANDOFF_UNTIMED_INPUTS)"
 
 $(HANDOFF_LIBS): $(HANDOFF_VIEW)_%.lib: $(HANDOFF_WORK)/model_%.sha
 	@echo "handoff: writing the $* timing model"
 	$(call handoff_session,handoff_model,model_$*,CORNERS=$* HANDOFF_SPEF=$(HANDOFF_VIEW)_$*.spef \
 	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model.sdc HANDOFF_LIB=$@.new HANDOFF_LIBRARY=$(TOP)_$(HANDOFF_REVISION)_$* \
-	  HANDOFF_MIN_INPUT_DELAYS="$(HANDOFF_MIN_INPUT_DELAYS)")
+	  HANDOFF_MIN_INPUT_DELAYS="$(HANDOFF_MIN_INPUT_DELAYS)" HANDOFF_UNTIMED_INPUTS="$(HANDOFF_UNTIMED_INPUTS)")
 	@mv $@.new $@
 	@grep '^handoff_model' $(call HANDOFF_LOG,model_$*)
 

@@ -27,6 +27,14 @@ proc report_worst_hold {label} {
 puts [format "handoff_model: %s corner without driving cells, setup wns %.3f ns" $model_corner [worst_slack -max]]
 report_worst_hold "without driving cells"
 
+# Check that no path from the untimed inputs is timed
+foreach pattern $::env(HANDOFF_UNTIMED_INPUTS) {
+  if {[llength [find_timing_paths -from [get_ports $pattern] -path_delay min_max]]} {
+    error "handoff_model: paths from $pattern are still timed"
+  }
+}
+puts "handoff_model: $model_corner corner, no timed path from $::env(HANDOFF_UNTIMED_INPUTS)"
+
 # Write the model
 write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $::env(DESIGN_NAME) $::env(HANDOFF_LIB)
 puts "handoff_model: wrote $::env(HANDOFF_LIB)"
