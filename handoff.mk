@@ -81,8 +81,9 @@ endef
 HANDOFF_VIEWS := $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW)_pg.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).lib $(HANDOFF_VIEW)_$(corner).spef) \
   $(HANDOFF_VIEW)_func.sdc $(HANDOFF_VIEW)_shift.sdc
+HANDOFF_SHIFT_RESULTS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/shift_hold_$(corner).txt)
 
-handoff-views: $(HANDOFF_WORK)/check.log
+handoff-views: $(HANDOFF_WORK)/check.log $(HANDOFF_SHIFT_RESULTS)
 	@echo "handoff: $(HANDOFF_REVISION) views in $(HANDOFF_DIR)"
 
 # Flatten each mode's constraints as sign-off reads them
@@ -156,6 +157,31 @@ $(HANDOFF_LIBS): $(HANDOFF_VIEW)_%.lib: $(HANDOFF_WORK)/model_%.sha
 	  HANDOFF_MIN_INPUT_DELAYS="$(HANDOFF_MIN_INPUT_DELAYS)" HANDOFF_UNTIMED_INPUTS="$(HANDOFF_UNTIMED_INPUTS)")
 	@mv $@.new $@
 	@grep '^handoff_model' $(call HANDOFF_LOG,model_$*)
+
+# Check hold in scan shift with sharp edges at every input, one corner a session
+HANDOFF_SHIFT_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/shift_hold_$(corner).sha)
+
+# Minimum delays of the scan inputs in scan shift after the mean arrival of clk at the block's registers (ns),
+# which the integration notes ask of the chip; each shift session fails where hold is missed with them
+HANDOFF_SHIFT_MIN_INPUT_DELAYS ?= scan_in* 0.050
+
+$(HANDOFF_WORK)/shift_hold.sdc: $(HANDOFF_VIEW)_shift.sdc FORCE
+	@mkdir -p $(@D)
+	@sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@.new
+	@! grep -n set_driving_cell $@.new || { echo "handoff: a driving cell is left in $@"; exit 1; }
+	$(call replace_if_changed,$@)
+
+$(HANDOFF_SHIFT_STAMPS): $(HANDOFF_WORK)/shift_hold_%.sha: $(HANDOFF_VIEW)_%.spef $(HANDOFF_WORK)/shift_hold.sdc FORCE
+	@$(STAMP) $@ $(HANDOFF_ODB) $(HANDOFF_VIEW)_$*.spef $(HANDOFF_WORK)/shift_hold.sdc flow/config.mk tools/tools.mk \
+	  scripts/handoff_shift_hold.tcl -- "min_input_delays=$(HANDOFF_SHIFT_MIN_INPUT_DELAYS)"
+
+$(HANDOFF_SHIFT_RESULTS): $(HANDOFF_WORK)/shift_hold_%.txt: $(HANDOFF_WORK)/shift_hold_%.sha
+	@echo "handoff: checking scan shift hold at the $* corner"
+	@rm -f $@
+	$(call handoff_session,handoff_shift_hold,shift_hold_$*,CORNERS=$* HANDOFF_SPEF=$(HANDOFF_VIEW)_$*.spef \
+	  HANDOFF_SHIFT_HOLD_SDC=$(HANDOFF_WORK)/shift_hold.sdc \
+	  HANDOFF_SHIFT_MIN_INPUT_DELAYS="$(HANDOFF_SHIFT_MIN_INPUT_DELAYS)")
+	@grep '^handoff_shift_hold' $(call HANDOFF_LOG,shift_hold_$*) | tee $@
 
 # Write the abstract and the netlist with supply connections
 $(HANDOFF_WORK)/abstract.sha: FORCE
