@@ -72,7 +72,8 @@ mean arrival of ``clk`` at the block's registers, which the Liberty view
 carries. Each input is assumed to be driven by sg13g2_buf_4 or stronger, and
 each output to see at most 20 fF. Every minimum delay is 0, so an input must
 not change before the ``clk`` edge at the block's registers. The
-coefficient-in data needs more at the fast corner (section Hand-off views).
+coefficient-in data need more at the fast corner, and so do the scan inputs
+in scan shift (section Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +330,10 @@ into KLayout, the LEF and both Liberty models into the timer, where their
 pins must agree, and the netlists linked against the cell, SRAM and block
 views. Each model session also times the block with sharp edges at its
 inputs and the minimum input delays of the next section, and fails if hold
-is missed. Take the views of the revision that matches the chip's floorplan:
-base with the precoder east of the block, ECO with it above.
+is missed. A session for each corner does the same in scan shift, with the
+scan inputs' minimum delay. Take the views of the revision that matches the
+chip's floorplan: base with the precoder east of the block, ECO with it
+above.
 
 .. list-table::
    :header-rows: 1
@@ -396,12 +399,59 @@ the view finds the requirement itself. The minimum delay is for budgeting the
 port before the chip's timing is run. The figures are from release 1.2's
 layouts, by sign-off's fast corner and by the model sessions of
 ``make handoff``. Release 1.1 did not need the delay, because its
-coefficient-in registers were clocked at the mean arrival.
+coefficient-in registers were clocked at the mean arrival. On release 2.0's
+layouts the coefficient-in data meet hold at the fast corner by 0.050 ns
+with a sharp edge and no delay (``coef_in_data[132]``, both revisions), so
+there the delay only keeps the budget of release 1.2.
+
+Hold at the scan inputs in scan shift
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In scan shift at the fast corner, ``scan_in[7:0]`` must not change at the
+pins until 0.050 ns after the mean arrival of ``clk`` at the block's
+registers, even with the sharpest edge that the chip drives. This leaves
+0.053 ns of hold margin on ``scan_in[0]`` in the base revision and 0.052 ns
+in the ECO revision, the least of the eight inputs. At the slow corner the
+scan inputs meet hold by 0.073 ns or more without the delay.
+
+Each scan input goes through one ``sg13g2_buf_2``, placed beside the first
+flop of its chain, into that flop's scan data input. The first flop of
+chain 0 is in lane 1's reciprocal, at the west edge 854 um above the die's
+south edge, and ``scan_in[0]`` is at the south end of that edge, so the pin
+reaches its buffer over 847 um of Metal4. At the fast corner that wire and
+the buffer take only 0.057 ns from a sharp edge at the pin, and the flop is
+clocked at about the mean arrival. With no delay, hold is then met by only
+0.003 ns (0.002 ns in the ECO revision). With the ``sg13g2_buf_4`` that the
+block's constraints assume at every input, the path is 0.044 ns slower and
+hold is met by 0.045 ns (0.044 ns in the ECO revision).
+
+.. list-table:: Fast-corner hold on ``scan_in[0]`` in scan shift (ns)
+   :header-rows: 1
+
+   * - Input at the pin
+     - Base
+     - ECO
+   * - ``sg13g2_buf_4``, minimum delay 0
+     - +0.045
+     - +0.044
+   * - Sharp edge, minimum delay 0
+     - +0.003
+     - +0.002
+   * - Sharp edge, minimum delay 0.050
+     - +0.053
+     - +0.052
+
+No Liberty view covers scan shift, so budget this delay in the chip's own
+timing of the shift mode.
 
 The SDC of each mode sources the sign-off command's helper for the mean
 clock arrival (``at_mean_arrival``), so a timer that reads it needs that
 file. The Liberty models cover the functional mode only, with ``scan_en``
-and ``test_mode`` at 0. Not checked on the views: DRC and LVS of the GDS
+and ``test_mode`` at 0. They carry no timing arcs on ``scan_in[7:0]``,
+because with ``scan_en`` at 0 no flop takes its scan data. The kit's scan
+flops check their scan data against the clock whatever their scan enable
+is, so a timer that reads the functional SDC still times the scan inputs.
+Not checked on the views: DRC and LVS of the GDS
 outside the block's own sign-off, the GDS against the LEF, the LEF's antenna
 data beyond its gate and diffusion areas (section Antennas), and timing of
 the models at the typical corner, which is not written.
