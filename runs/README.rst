@@ -464,7 +464,8 @@ run by the whole sign-off.
    * - area.rst
      - release 1.2's area by class, module, stage and datapath item (run 30)
    * - model_hold.rst
-     - the hold of release 1.2's fast timing model, on run 30's layouts
+     - the hold of the fast timing models of release 1.2 (run 30's layouts)
+       and release 2.0 (run 39's), and the scan inputs' hold in scan shift
    * - derivative.rst
      - 31 to 36
    * - spare_cells.rst

@@ -162,3 +162,184 @@ Not checked
   timer takes none. The read-back itself, which loads both corners, was not
   traced.
 - No chip timing with the views was run.
+
+Release 2.0: the scan input
+---------------------------
+
+Release 2.0's fast timing models read hold +0.003 ns (base) and +0.002 ns
+(ECO) with the 0.010 ns on ``coef_in_data``, and their worst hold path runs
+from ``scan_in[0]`` into the scan data input (SCD) of
+``gen_lane[1].u_lane.u_control.u_reciprocal.correction[37]``, the first
+flop of chain 0. This section traces that path.
+
+What was run
+^^^^^^^^^^^^
+
+At commit 9ab4117, ``make handoff`` rebuilt both revisions' views at four
+threads from the final databases, DEFs, netlists and GDS of the release run
+(run 39), named by ``HANDOFF_BASE_*`` and ``HANDOFF_ECO_*``, and gave the
+release's figures again::
+
+  handoff_model: fast corner without driving cells, hold wns 0.003 ns, from scan_in[0] to gen_lane[1].u_lane.u_control.u_reciprocal.correction[37]$_DFF_P_/SCD
+  handoff_model: fast corner with the chip's minimum input delays (coef_in_data* 0.010), hold wns 0.003 ns, from scan_in[0] to gen_lane[1].u_lane.u_control.u_reciprocal.correction[37]$_DFF_P_/SCD
+
+The ECO session read 0.002 ns on the same path. The path was traced with
+``report_checks -path_delay min`` in a timing session of the router, loaded
+as the model session loads it, with the model's constraints, then with the
+driving cells kept, and with the shift constraints with and without them.
+The trace script was not committed. OpenSTA, reading the routed netlist with
+the same fast SPEF and the model's constraints, gave +0.0028 ns on this path
+against the router's +0.0030 ns.
+
+The path
+^^^^^^^^
+
+The input delay of 0 counts from the early arrival of ``clk`` at the
+reference register (``gen_lane[1].u_lane.u_control.fetch_word[121]``). The
+lines below are taken from the report, with the clock buffers left out::
+
+  Fanout       Cap      Slew     Delay      Time   Description
+                      0.0245    0.0012    0.9316 ^ gen_lane[1].u_lane.u_control.fetch_word[121]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                0.0000    0.9316 v input external delay
+       1    0.0804    0.0000    0.0000    0.9316 v scan_in[0] (in)
+                      0.0247    0.0117    0.9434 v scan_in_buffer_0/A (sg13g2_buf_2)
+       1    0.0041    0.0138    0.0454    0.9888 v scan_in_buffer_0/X (sg13g2_buf_2)
+                      0.0138    0.0003    0.9890 v gen_lane[1].u_lane.u_control.u_reciprocal.correction[37]$_DFF_P_/SCD (sg13g2_sdfrbpq_1)
+       8    0.0355    0.0213    0.0606    1.0252 ^ clkbuf_leaf_201__001557_/X (sg13g2_buf_8)
+                      0.0216    0.0023    1.0276 ^ gen_lane[1].u_lane.u_control.u_reciprocal.correction[37]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                0.0500    1.0776   clock uncertainty
+                                0.0000    1.0776   clock reconvergence pessimism
+                               -0.0915    0.9861   library hold time
+                                          0.0030   slack (MET)
+
+Cause
+^^^^^
+
+``scan_in[0]`` is at the south end of the west edge (y = 7.77 um). The scan
+stitching puts each chain's port buffer beside the chain's first flop, which
+for chain 0 is in lane 1's reciprocal at the west edge, 854 um up, so the pin
+reaches its ``sg13g2_buf_2`` over 847 um of Metal4 and the buffer drives
+8 um to SCD. Neither net has a hold buffer. From a sharp edge the wire adds
+only 0.012 ns at the fast corner, so the pin reaches SCD in 0.057 ns.
+
+The capture flop is clocked at the mean arrival (0.930 ns early and
+1.028 ns late, against a mean of 0.981 ns), behind lane 1's clock gate. Its
+clock path leaves the reference register's at ``clkbuf_leaf_0__001557_``, but
+neither timer takes clock reconvergence credit on this path, so the check
+sets the capture flop's late arrival against the reference's early one
+and loses 0.096 ns to the 5% derates. With the 0.05 ns of hold uncertainty
+and SCD's hold time of -0.092 ns, any input path shorter than 0.055 ns fails.
+
+The functional SDC gives ``scan_in*`` the scan share of the period as its
+maximum delay and 0 as its minimum, with ``scan_en`` and ``test_mode`` held
+at 0. The kit's scan flop (``sg13g2_sdfrbpq_1``) puts no ``when`` condition
+on its SCD setup and hold checks, so the timer keeps those checks with
+``scan_en`` at 0 and the model carried a hold arc on every scan input
+(0.8787 ns on ``scan_in[0]`` for a falling edge with sharp transitions). No
+functional edge takes scan data, so that arc asked the chip for something
+that the block never needs. The shift SDC gives every clocked input 10 ns
+and 0 with ``scan_en`` at 1, and there the check is real: with sharp edges
+the same path meets shift hold by 0.0026 ns (base) and 0.0017 ns (ECO). No
+view carries it, because the Liberty models cover the functional mode only.
+
+.. list-table:: Shift hold on ``scan_in[0]``, base, fast corner (ns; the parts add up to the slack)
+   :header-rows: 1
+
+   * - Part
+     - Sharp edge
+     - ``sg13g2_buf_4``
+     - Difference
+   * - Driver into the pin's 0.080 pF
+     - 0
+     - 0.0280
+     - +0.0280
+   * - Wire to the port buffer
+     - 0.0118
+     - 0.0157
+     - +0.0039
+   * - Port buffer and wire to SCD
+     - 0.0456
+     - 0.0580
+     - +0.0124
+   * - Launch (reference, early) less capture clock (late)
+     - -0.0963
+     - -0.0984
+     - -0.0021
+   * - Less the hold time and the uncertainty
+     - +0.0415
+     - +0.0418
+     - +0.0003
+   * - Slack
+     - +0.0026
+     - +0.0451
+     - +0.0425
+
+Fix
+^^^
+
+The models now leave the scan inputs untimed. ``make handoff`` appends
+``set_false_path -from [get_ports {scan_in*}]`` to the model constraints
+(``HANDOFF_UNTIMED_INPUTS`` in ``handoff.mk``), and each model session fails
+if a path from those inputs is still timed. Against the release's views,
+the eight ``scan_in`` pins of all four Liberty files lose their hold and
+setup arcs, and nothing else changes.
+
+The shift requirement is stated in the integration notes (section Hand-off
+views): in scan shift at the fast corner, ``scan_in[7:0]`` must not change
+until 0.050 ns after the mean arrival of ``clk``, a little more than the
+0.044 ns that the specified driver adds to the path. A new session for each corner in ``make handoff`` loads the
+shift constraints without driving cells, names the worst hold path, applies
+that delay (``HANDOFF_SHIFT_MIN_INPUT_DELAYS``) and fails where hold is
+missed. At commit bd16e6c::
+
+  handoff_model: fast corner without driving cells, hold wns 0.018 ns, from s_axi_awaddr[2] to u_register_file.write_word[0]$_DFF_P_/D
+  handoff_model: fast corner, no timed path from scan_in*
+  handoff_shift_hold: fast corner with sharp edges, hold wns 0.003 ns, from scan_in[0] to gen_lane[1].u_lane.u_control.u_reciprocal.correction[37]$_DFF_P_/SCD
+  handoff_shift_hold: fast corner with the chip's minimum input delays (scan_in* 0.050), hold wns 0.033 ns, from gen_lane[1].u_correlator.sum[60]$_DFF_P_/Q to gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]
+
+.. list-table:: Fast-corner hold of the hand-off sessions (ns)
+   :header-rows: 1
+
+   * - Session
+     - Base
+     - ECO
+   * - Model, release views (commit 9ab4117)
+     - +0.003 (``scan_in[0]``)
+     - +0.002 (``scan_in[0]``)
+   * - Model, scan inputs untimed (commit bd16e6c)
+     - +0.018 (``s_axi_awaddr[2]``)
+     - +0.018 (``s_axi_awaddr[2]``)
+   * - Shift, sharp edges, minimum delay 0
+     - +0.003 (``scan_in[0]``)
+     - +0.002 (``scan_in[0]``)
+   * - Shift, ``scan_in`` at 0.050
+     - +0.033 (internal), +0.053 on ``scan_in[0]``
+     - +0.033 (internal), +0.052 on ``scan_in[0]``
+
+``coef_in_data`` now meets hold with sharp edges and no delay by 0.051 ns
+(base) and 0.050 ns (ECO), on ``coef_in_data[132]``. The slow corner reads
++0.120 ns (model) and +0.076 ns (shift, sharp edges) on the base, +0.120 and
++0.073 ns on the ECO. Every view of both revisions read back (24 checks
+each), and the fault run of the abstract check was caught.
+
+Both new checks were seen to fail at commit bd16e6c. The shift session with
+``HANDOFF_SHIFT_MIN_INPUT_DELAYS="scan_in* -0.010"``::
+
+  handoff_shift_hold: fast corner with the chip's minimum input delays (scan_in* -0.010), hold wns -0.007 ns, from scan_in[0] to gen_lane[1].u_lane.u_control.u_reciprocal.correction[37]$_DFF_P_/SCD
+  Error: handoff_shift_hold.tcl, 34 handoff_shift_hold: hold is missed at the fast corner with the chip's minimum input delays
+
+and the model session on the release's model constraints, without the cut::
+
+  Error: handoff_model.tcl, 35 handoff_model: paths from scan_in* are still timed
+
+Not checked
+^^^^^^^^^^^
+
+- Sign-off was not run. Its functional mode still times the scan inputs,
+  with the specified drivers, and the block's constraints are unchanged.
+- The 0.050 ns rests on the router's timer, which OpenSTA matched within
+  0.2 ps on this path. OpenSTA read the routed netlist, which leaves out the
+  antenna diodes, and skipped their parasitics. No chip timing of the shift
+  mode was run.
+- ``scan_out`` keeps its arcs in the functional models, although the chip
+  reads it only in shift.
