@@ -1,0 +1,73 @@
+#!/bin/sh
+# Metal revision against release 2.0
+set -eu
+
+[ $# -eq 3 ] || { echo "usage: metal_equivalence.sh RELEASE_FILES METAL_FILES WORK"; exit 2; }
+release_files=$1
+metal_files=$2
+work=$3
+for list in "$release_files" "$metal_files"; do
+  test -f "$list" || { echo "metal-equivalence: FAIL, no file list $list"; exit 1; }
+done
+
+project=$(cd "$(dirname "$0")/.." && pwd)
+wrapper=$project/eco/metal/count_unmapped.sv
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+memory=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+technology=$kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# Work in the real folder with the inputs one level below, as the checker asks
+mkdir -p "$work"
+work=$(cd "$work" && pwd -P)
+rm -rf "$work/in"
+mkdir -p "$work/in"
+cd "$work"
+echo "metal-equivalence: release 2.0 ($release_files) against the metal revision ($metal_files) in $work"
+
+# Write the reference from the release RTL
+echo "metal-equivalence: writing the reference of release 2.0"
+gatesyn ref --top count_unmapped --lib "$cells" --lib "$memory" -o in/ref.v --findings in/findings.txt \
+  $(cat "$release_files") "$wrapper" > ref.log 2>&1 \
+  || { tail -20 ref.log; echo "metal-equivalence: FAIL, no reference"; exit 1; }
+
+# Synthesize the metal revision with every register kept by name, and its stages as hints
+echo "metal-equivalence: synthesizing the metal revision"
+gatesyn --top count_unmapped --lib "$cells" --lib "$memory" --lef "$technology" --threads "${EQUIVALENCE_THREADS:-8}" \
+  --same-polarity --registers keep --stages in/stages -o in/net.v $(cat "$metal_files") "$wrapper" > synth.log 2>&1 \
+  || { tail -20 synth.log; echo "metal-equivalence: FAIL, no netlist"; exit 1; }
+grep 'FLOW-040' synth.log || true
+
+# Compare in functional mode only, with both resets held through the first cycles
+cat > job.yaml <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: count_unmapped
+verilog_design2_top: count_unmapped
+liberty_files: ['$cells', '$memory']
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+reset: {rst_n: 0, s_axi_aresetn: 0}
+reset_cycles: 4
+hints: ['in/stages']
+report_json: report.json
+log_file: eqcheck.log
+budget_wall_s: ${EQUIVALENCE_BUDGET:-1500}
+threads: ${EQUIVALENCE_THREADS:-8}
+JOB
+
+# Prove it; only exit 0 is a pass
+echo "metal-equivalence: proving, at most ${EQUIVALENCE_BUDGET:-1500} s"
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+grep 'Verdict' run.log | tail -1
+if [ "$status" -ne 0 ]; then
+  echo "metal-equivalence: FAIL (exit $status)"
+  exit 1
+fi
+echo "metal-equivalence: PASS"
