@@ -38,7 +38,7 @@ gatesyn --top count_unmapped --lib "$cells" --lib "$memory" --lef "$technology" 
   || { tail -20 synth.log; echo "metal-equivalence: FAIL, no netlist"; exit 1; }
 grep 'FLOW-040' synth.log || true
 
-# Compare in functional mode only, with both resets held through the first cycles
+# Compare in functional mode only, from both resets held for 4 cycles with the AXI clock running as in the chip
 cat > job.yaml <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -52,7 +52,7 @@ coarse_cells: true
 clock: ['clk']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
-reset: {rst_n: 0, s_axi_aresetn: 0}
+reset: {rst_n: 0, s_axi_aresetn: 0, s_axi_phase: 1}
 reset_cycles: 4
 hints: ['in/stages']
 report_json: report.json
@@ -66,8 +66,10 @@ echo "metal-equivalence: proving, at most ${EQUIVALENCE_BUDGET:-1500} s"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 grep 'Verdict' run.log | tail -1
-if [ "$status" -ne 0 ]; then
-  echo "metal-equivalence: FAIL (exit $status)"
-  exit 1
-fi
-echo "metal-equivalence: PASS"
+[ "$status" -eq 0 ] || grep -m 3 'diagnosis: \(points\|suspect\)' run.log || true
+case $status in
+  0) echo "metal-equivalence: PASS" ;;
+  1) echo "metal-equivalence: FAIL, the revisions differ"; exit 1 ;;
+  2) echo "metal-equivalence: FAIL, no answer within the budget"; exit 1 ;;
+  *) echo "metal-equivalence: FAIL, the checker ended with exit $status"; exit 1 ;;
+esac
