@@ -27,9 +27,9 @@ metal-equivalence-fault: $(METAL_FILES) $(METAL_RELEASE_FILES)
 	@if sh tools/metal_equivalence.sh $(METAL_RELEASE_FILES) $(METAL_FAULT_RTL)/files.f $(METAL_EQUIVALENCE)/fault \
 	  > $(METAL_EQUIVALENCE)/fault/proof.log 2>&1; then \
 	  echo "metal-equivalence-fault: FAIL, the proof passed a changed ID"; exit 1; fi
-	@grep -q 'Verdict: NOT EQUIVALENT' $(METAL_EQUIVALENCE)/fault/run.log \
-	  || { echo "metal-equivalence-fault: FAIL, the proof failed for another reason"; tail -5 $(METAL_EQUIVALENCE)/fault/proof.log; exit 1; }
-	@grep 'Verdict' $(METAL_EQUIVALENCE)/fault/run.log | tail -1
+	@grep -q '^metal-equivalence: FAIL, the revisions differ' $(METAL_EQUIVALENCE)/fault/proof.log \
+	  || { echo "metal-equivalence-fault: FAIL, the proof failed for another reason"; tail -3 $(METAL_EQUIVALENCE)/fault/proof.log; exit 1; }
+	@tail -2 $(METAL_EQUIVALENCE)/fault/proof.log
 	@echo "metal-equivalence-fault: the proof fails on the changed ID, as it must"
 
 # ---------------------------------------------------------------- comparison bench
