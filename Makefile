@@ -224,6 +224,8 @@ equivalence: $(FINAL_GDS)
 # Continuous integration: the functional checks, the flow at full size through routing, and the
 # checks on its result
 ci: model-check function gds early floorplan-check floorplan-check-fault slack-check equivalence gate-checks \
+  metal-design-check count-cases-check count-bench metal-base metal-checks-base metal-frozen-base \
+  route-diff-fault gds-layers-fault spare-use-fault \
   spare-list spare-list-fault
 	@echo "ci: PASS"
 
@@ -360,3 +362,5 @@ include $(PROJECT_DIR)/area.mk
 include $(PROJECT_DIR)/spares.mk
 include $(PROJECT_DIR)/metal.mk
 include $(PROJECT_DIR)/metal_checks.mk
+include $(PROJECT_DIR)/count_bench.mk
+include $(PROJECT_DIR)/metal_equivalence.mk

@@ -6,8 +6,8 @@ METAL_START_GDS ?= $(FINAL_GDS)
 METAL_FINAL_GDS ?= $(FINAL_GDS)
 SPARE_USE_DEF ?= $(METAL_FINAL_DEF)
 METAL_CHECKS := $(BUILD)/metal_checks
-METAL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF)
-ROUTE_DIFF := python3 scripts/route_diff.py $(addprefix --lef ,$(METAL_LEFS))
+METAL_CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF)
+ROUTE_DIFF := python3 scripts/route_diff.py $(addprefix --lef ,$(METAL_CHECK_LEFS))
 GDS_LAYERS := python3 scripts/gds_layers.py --top $(TOP)
 
 # Build the base first when a check reads its own layout

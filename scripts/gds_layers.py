@@ -107,8 +107,13 @@ def main():
     parser.add_argument("final_gds")
     parser.add_argument("--top", default="join_engine")
     parser.add_argument("--layer-names", default=default_names, help="KLayout layer properties (.lyp)")
+    parser.add_argument("--masks", help="comma-separated masks that may change (default: every metal and via mask)")
     options = parser.parse_args()
     began = time.time()
+    allowed = set(options.masks.split(",")) if options.masks else None
+    if allowed is not None and not allowed <= METAL_MASKS:
+        print(f"FAIL read: --masks names {', '.join(sorted(allowed - METAL_MASKS))}, which are not metal or via masks")
+        return 1
 
     # Read the layer names and both layouts
     try:
@@ -149,6 +154,8 @@ def main():
         print(f"gds_layers:   {layer[0]}/{layer[1]} {name}: {counts}")
         if mask not in METAL_MASKS:
             failures.append(f"layer {layer[0]}/{layer[1]} {name} differs, and it is not a metal or via layer")
+        elif allowed is not None and mask not in allowed:
+            failures.append(f"layer {layer[0]}/{layer[1]} {name} differs, and {mask} is held")
     print(f"gds_layers: masks to make again: {', '.join(sorted(masks)) if masks else 'none'}")
     if not same and not differences.counts:
         failures.append("the layouts differ, but no layer was named: " + "; ".join(differences.notes[:5]))

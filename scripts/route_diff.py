@@ -165,6 +165,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF with the cell masters and vias (repeat)")
     parser.add_argument("--clock", action="append", default=[], help="clock port (repeat, default clk)")
     parser.add_argument("--list", help="write every changed net to this file")
+    parser.add_argument("--allow", help="file of the nets that may change, one a line; any other change fails")
     options = parser.parse_args()
     ports = set(options.clock or ["clk"])
     began = time.time()
@@ -281,6 +282,20 @@ def main():
     print(f"route_diff: {len(clock_nets)} clock nets, {len(clock_changes)} changed")
     for name in clock_changes:
         failures.append(f"clock net {name}: {changes[name]}")
+
+    # Hold every net outside the allowed list, special nets included
+    if options.allow:
+        try:
+            with open(options.allow) as stream:
+                allowed = {line.split()[0] for line in stream if line.strip() and not line.startswith("#")}
+        except OSError as error:
+            failures.append(f"read: {error}")
+            allowed = set()
+        allowed = {name.replace("\\", "") for name in allowed}
+        others = sorted(name for name in changes if name.replace("\\", "") not in allowed)
+        print(f"route_diff: {len(allowed)} nets may change, {len(others)} others changed")
+        for name in others:
+            failures.append(f"net {name} is not in {options.allow}: {changes[name]}")
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"route_diff: {'FAIL' if failures else 'PASS'} ({time.time() - began:.1f} s)")

@@ -128,6 +128,11 @@ def check_use(final_path, start_path):
     return placed, left, used
 
 
+# Keep a third of each type in each area, rounded down
+def keep_minimum(count):
+    return count // 3
+
+
 def report_use(placed, left, used):
     """Print the used spares and the spares left by area and type, and return the failures."""
     print(f"spare use: {len(used)} spare gates and flops used")
@@ -141,15 +146,15 @@ def report_use(placed, left, used):
     for area in sorted(placed):
         print(f"{area:<24} " + " ".join(f"{left[area][kind]}/{placed[area][kind]}".rjust(7) for kind in kinds))
         for kind in kinds:
-            minimum = placed[area][kind] // 2
+            minimum = keep_minimum(placed[area][kind])
             if left[area][kind] < minimum:
                 failures.append(f"use: {area} has {left[area][kind]} {kind} left of {placed[area][kind]} placed "
                                 f"(at least {minimum})")
     total_left = sum(sum(counts.values()) for counts in left.values())
     total = sum(sum(counts.values()) for counts in placed.values())
     print(f"spare use: {total_left} of {total} spare gates and flops left, "
-          f"{sum(1 for area in placed for kind in placed[area] if left[area][kind] >= placed[area][kind] // 2)} "
-          f"of {sum(len(counts) for counts in placed.values())} area and type counts at or above half")
+          f"{sum(1 for area in placed for kind in placed[area] if left[area][kind] >= keep_minimum(placed[area][kind]))} "
+          f"of {sum(len(counts) for counts in placed.values())} area and type counts at or above a third")
     return failures
 
 

@@ -18,7 +18,7 @@ diff -ruN a/join_engine.sv b/join_engine.sv
      .discard_count     (discard_count),
      .config_locked     (config_locked)
    );
-@@ -235,6 +238,17 @@
+@@ -235,6 +238,18 @@
      .unload_done         (unload_done)
    );
  
@@ -30,13 +30,14 @@ diff -ruN a/join_engine.sv b/join_engine.sv
 +    .update_start     (update_start),
 +    .saturation_event (saturation_event),
 +    .record_close     (record_close),
-+    .count            (saturation_count)
++    .core_in_reset    (core_in_reset),
++    .visible_count    (saturation_count)
 +  );
 +
    // Take the error beats
    logic [LANES-1:0]            sample_valid;
    logic [LANES-1:0]            sample_ready;
-@@ -364,6 +378,7 @@
+@@ -364,6 +379,7 @@
        .scale             (scale),
        .singular_event    (singular_event[l]),
        .saturation_event  (saturation_event[l]),
@@ -96,7 +97,7 @@ diff -ruN a/register_file.sv b/register_file.sv
    input  logic [23:0] discard_count,
    input  logic        config_locked
  );
-@@ -331,13 +332,33 @@
+@@ -331,13 +332,32 @@
      endcase
    end
  
@@ -112,7 +113,6 @@ diff -ruN a/register_file.sv b/register_file.sv
 +  saturation_read u_saturation_read (
 +    .read_word       (read_word),
 +    .read_taken      (read_taken),
-+    .core_in_reset   (core_in_reset),
 +    .count           (saturation_count),
 +    .read_data_next  (read_data_next[9:0]),
 +    .read_error_next (read_response_next[1]),
@@ -136,7 +136,7 @@ diff -ruN a/register_file.sv b/register_file.sv
 diff -ruN a/saturation_count.sv b/saturation_count.sv
 --- a/saturation_count.sv
 +++ b/saturation_count.sv
-@@ -0,0 +1,69 @@
+@@ -0,0 +1,96 @@
 +// Saturation count
 +
 +module saturation_count #(
@@ -147,33 +147,53 @@ diff -ruN a/saturation_count.sv b/saturation_count.sv
 +  input  logic             update_start,
 +  input  logic [LANES-1:0] saturation_event,
 +  input  logic [LANES-1:0] record_close,
-+  output logic [9:0]       count
++  input  logic             core_in_reset,
++  output logic [9:0]       visible_count
 +);
 +
-+  // Keep one record per lane of whether its current update has saturated
++  // Keep one record per lane of whether its current update has saturated, and whether that update is counted
 +  // A lane reports the clamps of an update's written coefficients up to five cycles into the next update's
 +  // period, and none of the next update's before its twelfth cycle, so each record is closed at phases 6 and 7.
 +  logic [LANES-1:0] saturated;
-+  logic [LANES-1:0] first_event;
++  logic [LANES-1:0] counted;
++  logic [LANES-1:0] uncounted;
 +  logic [LANES-1:0] pending;
++  logic             record_take;
 +
-+  assign first_event = saturation_event & ~saturated;
++  assign uncounted = saturated & ~counted;
 +
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
 +      saturated <= '0;
++      counted   <= '0;
 +    end else begin
 +      saturated <= saturation_event | (saturated & ~record_close);
++      counted   <= (counted | (uncounted & {LANES{record_take}})) & ~record_close;
 +    end
 +  end
 +
-+  // Hold each lane's new update for a cycle, which lets the records stay beside their lanes and the adder
-+  // beside the count
++  // Take the uncounted updates and the clear on every second cycle only, and add them on the next such
++  // cycle, so that the count's adder has two cycles from every register that feeds it; the records keep a
++  // copy of the taking cycle of their own, which stands beside them
++  logic             take;
++  logic             start_seen;
++  logic             count_clear;
++
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
-+      pending <= '0;
++      take        <= 1'b0;
++      record_take <= 1'b0;
++      pending     <= '0;
++      start_seen  <= 1'b0;
++      count_clear <= 1'b0;
 +    end else begin
-+      pending <= first_event;
++      take        <= !take;
++      record_take <= !record_take;
++      start_seen <= update_start || (start_seen && !take);
++      if (take) begin
++        pending     <= uncounted;
++        count_clear <= start_seen;
++      end
 +    end
 +  end
 +
@@ -189,17 +209,24 @@ diff -ruN a/saturation_count.sv b/saturation_count.sv
 +    end
 +  end
 +
++  logic [9:0] count;
++
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
 +      count <= 10'd0;
-+    end else if (update_start) begin
-+      count <= 10'd0;
-+    end else begin
-+      count <= count + 10'(new_updates);
++    end else if (take) begin
++      count <= count_clear ? 10'd0 : count + 10'(new_updates);
 +    end
 +  end
 +
-+  // Check that no report lands on a record's close
++  // Show 0 while the core is in reset, because the count clears two cycles after CORE_RESET rises; the mask
++  // stands beside the count, so that the reset's far stages stay off the read select
++  assign visible_count = core_in_reset ? 10'd0 : count;
++
++  // Check that the count and what feeds its adder change only after a taking cycle, which their two-cycle
++  // paths rest on, and that no report lands on a record's close
++  count_on_take : assert property (@(posedge clk) disable iff (!reset_n)
++                                   !take |=> $stable(count) && $stable(pending) && $stable(count_clear));
 +  for (genvar l = 0; l < LANES; l++) begin : g_check
 +    report_outside_close : assert property (@(posedge clk) disable iff (!reset_n)
 +                                            record_close[l] |-> !saturation_event[l]);
@@ -209,13 +236,12 @@ diff -ruN a/saturation_count.sv b/saturation_count.sv
 diff -ruN a/saturation_read.sv b/saturation_read.sv
 --- a/saturation_read.sv
 +++ b/saturation_read.sv
-@@ -0,0 +1,23 @@
+@@ -0,0 +1,24 @@
 +// Saturation count read
 +
 +module saturation_read (
 +  input  logic [9:0] read_word,
 +  input  logic       read_taken,
-+  input  logic       core_in_reset,
 +  input  logic [9:0] count,
 +  input  logic [9:0] read_data_next,
 +  input  logic       read_error_next,
@@ -225,11 +251,13 @@ diff -ruN a/saturation_read.sv b/saturation_read.sv
 +
 +  localparam logic [9:0] SATURATION_COUNT_WORD = 10'h011;
 +
-+  // Answer the new word with OKAY, and with its count unless the core is in reset
++  // Answer the new word with OKAY and its count, which reads 0 while the core is in reset
++  // The released next state of the data is 0 on a taken read of this word, which release 2.0 left
++  // unmapped, so an or gate stands in for a multiplexer.
 +  logic count_read;
 +
 +  assign count_read = read_taken && read_word == SATURATION_COUNT_WORD;
-+  assign read_data  = (count_read && !core_in_reset) ? count : read_data_next;
++  assign read_data  = read_data_next | ({10{count_read}} & count);
 +  assign read_error = read_error_next && !count_read;
 +
 +endmodule
