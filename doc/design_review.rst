@@ -21,7 +21,10 @@ banks was reviewed the same way from its plan (the specification's section
 Power) before the RTL changed, and gave cases 37 to 42. The derivative
 outline, its area recovery and the spare cells were reviewed the same way
 from the specification's section Area, before the RTL and the outline
-changed, and gave cases 43 to 47. Any later change of the
+changed, and gave cases 43 to 47. The metal revision of release 2.1 was
+reviewed the same way from the specification's section Metal revision and
+the interface's, before its patch was written, and gave cases 48 to 56. Any
+later change of the
 architecture gets the same review before it is built, and its cases are
 added here.
 
@@ -460,6 +463,79 @@ added here.
      - The spare flops' reset pin is tied inactive, and the chain lengths
        are stated from the routed base.
      - Scan shift simulation, layout check's chain count
+   * - 48
+     - The read override needs ten multiplexers beside the read data
+       registers, but the five nearest spare groups hold five, and under the
+       half rule eight can be used, so the rest stand 560 to 850 um away
+       and their nets need buffers that are not counted.
+     - Medium
+     - The override ors the count into the released next state, which is 0
+       on a taken read of 0x044, so a bit needs an a21oi and an inverter or
+       a mux2, and the last two gates of every bit are held within 1 mm of
+       the registers. The read paths still miss (pending).
+     - Metal revision timing of ``s_axi_rdata[9:0]``, spare use check
+   * - 49
+     - Placing the count between the lanes puts eleven long nets into the
+       patch, ``update_start`` drives ten loads, and the patch takes at
+       least 22 groups rather than 16 to 20.
+     - Medium
+     - The records stay beside their lanes, the count and its clear stand
+       in the spine, the count takes updates every second cycle so that its
+       adder has two, ``update_start`` is caught once by ``start_seen``,
+       and far loads get spare buffers. The patch takes 187 spares in 48
+       groups.
+     - Metal revisions' timing and spare lists
+   * - 50
+     - The changed-net and mask checks pass a rerouted signal net or a moved
+       via of the grid on Metal1 to Metal4, and the grid below Metal5 is
+       not among the held items.
+     - Medium
+     - The net check fails on any change to a supply net and on any net
+       that the flow did not route (the patch's own and the neighbours that
+       its routing moved, which it lists), and on a clock net. The mask
+       check fails outside the metals and vias that are remade.
+     - ``make metal-checks-base``, ``-eco``, their fault runs
+   * - 51
+     - A read that meets a START has no stated outcome.
+     - Low
+     - The interface states that a read issued after the START write's
+       response returns the new count and that a read within two cycles of
+       the write may return the old one.
+     - Count bench, test ``start_clear``
+   * - 52
+     - Reset and select taps ignore the fanout limit of 8.
+     - Low
+     - A tap takes the nearest net of the signal with fewer than eight
+       loads, and the script fails on a patch net with more than eight.
+     - Assignment script, sign-off's electrical checks
+   * - 53
+     - The half rule lets a one-group region give up every cell.
+     - Low
+     - Not adopted as proposed: the west strip's single groups are the only
+       spares within 150 um of the read data registers, so the minimum is a
+       third of each type in each region, rounded down, and the patch uses
+       them.
+     - Spare use check
+   * - 54
+     - The timing table lists only new paths, and no buffer is set aside
+       for hold.
+     - Low
+     - The table lists the released next state through the override and
+       the taps' added load, and the run record gives each path's slack.
+       Hold needs no buffer at the flow's timing (+0.021 ns, release 2.0's
+       worst path).
+     - Metal revisions' timing
+   * - 55
+     - The lane positions contradict the Units table.
+     - Low
+     - The positions are the die coordinates of lane control's registers in
+       release 2.0's base DEF, which stand in column B's channel.
+     - Assignment script's placement of the records
+   * - 56
+     - The interface says that ``r`` and ``z`` spill into the next update.
+     - Low
+     - Only written coefficients spill, up to phase 4; the interface says so.
+     - Documentation
 
 The testbench runs (``+test=NAME``) are described with the testbench. Every
 check in the last column has run. The twelve testbench runs pass, and the

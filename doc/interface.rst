@@ -584,7 +584,9 @@ Metal revision
 
 Release 2.1 is a metal revision of release 2.0 (base and ECO revision)
 that adds one read-only register. Every other word of the 1,024, every
-port and every cycle is as in release 2.0, and ID is unchanged.
+port and every cycle is as in release 2.0, and ID is unchanged, so software
+tells release 2.1 from 2.0 by the response to a read of 0x044 (OKAY against
+SLVERR).
 
 .. list-table::
    :header-rows: 1
@@ -607,13 +609,14 @@ written coefficient), however many values it clamps. An update that clamps
 in its vector pass and then proves singular counts. A START with two
 joiners applies at most 4 x 128 = 512 updates, so the count never wraps.
 
-A lane reports the clamps of an update's write pass, ``r`` and ``z`` up to
-five cycles into the next update's period (or into the drain after its last
-update), and the first clamp of an update no sooner than its thirteenth cycle.
-Each report is counted with the update that made it, because a lane's
-record of the current update is closed at the seventh and eighth cycles of
-the next update's period. The count is final before STATUS.UPDATING falls,
-so it is final when DONE is set, and reads during an update never decrease.
+A lane reports the clamps of an update's written coefficients up to five
+cycles into the next update's period (or into the drain after its last
+update), and the first clamp of an update no sooner than its thirteenth
+cycle. Each report is counted with the update that made it, because a lane's
+record of an update is closed in the seventh and eighth cycles of the next
+update's period. The count takes new updates every second core cycle. It is
+final within four core cycles after STATUS.UPDATING falls, so it is final
+when DONE is set, and reads during an update never decrease.
 
 .. list-table:: SATURATION_COUNT access
    :header-rows: 1
@@ -627,11 +630,15 @@ so it is final when DONE is set, and reads during an update never decrease.
    * - Write
      - SLVERR, no effect (as in release 2.0)
    * - Accepted START
-     - clears the count
+     - clears the count within six core cycles; a read issued after the
+       START write's response returns the new START's count
+   * - Refused START (START_ERROR), ACQUIRE, LOAD, ABORT, ``s_axi_aresetn``
+     - no effect on the count
    * - ``rst_n``
      - clears the count
-   * - ACQUIRE, LOAD, ABORT, ``s_axi_aresetn``
-     - no effect on the count
+
+A read taken in the same AXI cycle as the START write, or in the two cycles
+after it, may return the previous START's count.
 
 Throughput
 ----------

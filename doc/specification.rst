@@ -1871,7 +1871,7 @@ register as software sees it. The change is made on both routed databases
 of release 2.0, the base and the ECO revision, from the spare cells that
 release 2.0 placed (section Spare cells on the derivative outline), so each
 chip keeps its base masks. The RTL, flow and ECO scripts of release 2.0 stay
-as they are and still build both databases.
+as they are and still build both databases byte for byte.
 
 Function
 ~~~~~~~~
@@ -1887,14 +1887,14 @@ both lanes, at most 4 x 128 = 512, so ten bits never wrap.
 A lane reports a clamp some cycles after it is made, so the reports of one
 update reach lane control during the next update's period. The update
 period is 53 cycles at two lanes (51 at four), counted by lane control's
-``phase``. The reports arrive as follows, relative to the update's own
-phase 0:
+``phase``. Relative to the update's own phase 0 the reports arrive as
+follows:
 
-.. list-table:: Saturation reports of one update at lane control
+.. list-table:: Saturation reports of one update at lane control (two lanes)
    :header-rows: 1
 
    * - Clamp
-     - Reported at phase (two lanes)
+     - Reported at phase
    * - ``y`` of a row update (partial sums taken at phases 11 to 25)
      - 12 to 26
    * - ``x`` of a column update (finalize commands at phases 19 and 20,
@@ -1909,28 +1909,42 @@ phase 0:
 
 No report of an update comes before its phase 12, and none after phase 4 of
 the following period. At four lanes, with one register stage fewer each way,
-the bounds are phase 10 and phase 2. Each lane therefore keeps one
-record bit, ``saturated``, which is set by a report and closed at phases 6
-and 7 of every update's period (``record_close``, decoded in lane control
-from ``state`` and ``phase``). The first report after a close counts the
-update. A report in a close cycle would count as a new update, and an RTL
-assertion holds that none arrives then. The last update's record is never
-closed, and the next START's first update closes it before its own first
-report.
+the bounds are phase 10 and phase 2. Each lane therefore keeps a record,
+``saturated``, which a report sets and which is closed at phases 6 and 7 of
+every update's period (``record_close``, decoded in lane control from
+``state`` and ``phase``). The record's first report counts the update. An RTL
+assertion holds that no report arrives in a close cycle. The last update's
+record is never closed, and the next START's first update closes it before
+its own first report. A singular update keeps the full period, because lane
+control's phase counts on while the update is skipped.
+
+The count itself takes new values only at the end of every second core
+cycle (``take``), so that its ten-bit adder, which the spare cells cannot
+build within one core period, has two. Beside each record a second bit,
+``counted``, marks an update that has been taken:
 
 .. code-block:: text
 
-   first_event[l] = saturation_event[l] & ~saturated[l]
-   saturated[l]  <= saturation_event[l] | (saturated[l] & ~record_close[l])
-   count         <= update_start ? 0 : count + sum over l of first_event[l]
+   uncounted[l]    = saturated[l] & ~counted[l]
+   saturated[l]   <= saturation_event[l] | (saturated[l] & ~record_close[l])
+   counted[l]     <= (counted[l] | (uncounted[l] & take)) & ~record_close[l]
+   take           <= ~take
+   start_seen     <= update_start | (start_seen & ~take)
+   on take:  pending[l] <= uncounted[l],  count_clear <= start_seen
+   on take:  count <= count_clear ? 0 : count + pending[0] + pending[1]
 
-``update_start`` is the sequencer's registered accepted START, one cycle
-after the acceptance and many cycles before the first report. Both the
-record bits and the count are reset by the core reset. The count can only
-rise during an update, so reads during an update never decrease. The last
-report of a lane comes at the fifth cycle of its drain, and the lane reports
-idle only after the sixth, so the count is final before STATUS.UPDATING
-falls, and therefore before UNLOADING and DONE.
+Every input of the adder (the count, ``pending`` and ``count_clear``)
+therefore changes only at the ends of taking cycles, and the count changes
+only there; an RTL assertion (``count_on_take``) checks both in every
+simulation. The paths from those registers into the count get two cycles in
+the layout's constraints, as section Timing states. ``update_start`` is the
+sequencer's registered accepted START. The count is cleared by it at most
+four cycles later and never after the first report. The record bits, the
+count and every register of the patch are reset by the core reset. The count
+can only rise during an update, so reads during an update never decrease. The
+last report of a lane comes in the fifth cycle of its drain and is added at
+most four cycles later, so the count is final within four core cycles after
+STATUS.UPDATING falls, long before the unload ends and DONE is set.
 
 The register file answers word 0x011 (offset 0x044) with OKAY and the count
 in bits 9:0. While the core is in reset it returns 0, as it does for
@@ -1941,7 +1955,8 @@ effect. Every other word, port and cycle is as in release 2.0.
 RTL patch
 ~~~~~~~~~
 
-The patch adds two modules and wires them in:
+The patch (``eco/metal/rtl.patch``, applied by ``make metal-rtl`` to a copy
+of the RTL) adds two modules and wires them in:
 
 .. list-table::
    :header-rows: 1
@@ -1949,7 +1964,8 @@ The patch adds two modules and wires them in:
    * - Module
      - Content
    * - ``saturation_count`` (core clock, core reset)
-     - the record bits, the ten count flops and the adder
+     - the records, the taking cycle, the pending updates, the clear and the
+       ten count flops with their adder
    * - ``saturation_read`` (combinational, in the register file)
      - the word decode and the override of the read data and response
        registers' next state
@@ -1961,12 +1977,14 @@ The patch adds two modules and wires them in:
 
 The override takes the next state of the read data registers as release
 2.0 computes it (``read_data_next``, the data on a taken read and the held
-data otherwise) and replaces it on a taken read of word 0x011:
+data otherwise). On a taken read of word 0x011 that next state is 0, since
+release 2.0 left the word unmapped, so the count is ored in and no
+multiplexer is needed:
 
 .. code-block:: text
 
    count_read = read_taken & (read_word == 0x011)
-   read_data  = (count_read & ~core_in_reset) ? count : read_data_next
+   read_data  = read_data_next | ({10{count_read & ~core_in_reset}} & count)
    read_error = read_error_next & ~count_read
 
 ``read_error`` is bit 1 of the response (SLVERR), which is set for this word
@@ -1975,100 +1993,118 @@ in release 2.0 and cleared now.
 Logic in spare cells
 ~~~~~~~~~~~~~~~~~~~~
 
-The patch is mapped onto the spare types alone (nand2, nor2, a21oi, a22oi,
-inv_2, buf_2, mux2 and the scan flop). A trial mapping of the two modules
-gives 12 flops and 82 gates:
+No tool computes the patch, so ``make metal-patch`` derives it from the
+patched RTL in three steps. The whole patched design is mapped onto the
+spare types alone (nand2, nor2, a21oi, a22oi, inv_2, buf_2, mux2 and a plain
+flop that stands for the spare scan flop), at a period of 4 ns and with the
+two new modules kept apart. ``eco/metal/derive_patch.py`` then walks back
+from every new register and from the read data registers that the override
+drives, through gates, to release 2.0's registers (matched by name), to the
+ports and to the released next state of the read data registers. What it
+crosses is the patch: lane control's ``record_close`` decode and the core
+reset's ``core_in_reset`` come with it, because release 2.0 has no net that
+carries them alone. That logic is mapped again alone at 1.6 ns, with the
+count's two-cycle paths and the read data's AXI period as constraints, so
+that the adder comes out as lookahead logic. The result is 20 flops and about
+150 gates.
 
-.. list-table:: Trial mapping of the patch
-   :header-rows: 1
-
-   * - Part
-     - Flops
-     - Gates by type
-   * - ``saturation_count``
-     - 12
-     - 21 nor2, 14 nand2, 13 inv, 7 a21oi, 1 mux2
-   * - ``saturation_read``
-     - 0
-     - 10 mux2, 6 nand2, 6 nor2, 4 inv
-   * - ``record_close`` (two lanes) and ``core_in_reset``
-     - 0
-     - about 12 more gates
-
-A group holds one flop, so the 12 flops take 12 groups, and the mux2 (one
-per group) take 11. The nor2, two per group, need at least 14 groups. The
-patch therefore spreads over about 16 to 20 of the 133 groups. The logic
-that a group joins decides where it is taken: the record bits beside their
-lane's control (lane 0 at about (1300, 680) um, lane 1 at about (1000, 1320)
-um), the count between the lanes, and the read override beside the read
-data registers in the west strip (about (70, 190) um). The script that maps
-the patch places every new cell at the mean place of the pins it joins,
-repeats that until the places settle, and then takes for each cell the
-nearest free spare of its type, flops first. The nearest groups to the read
-data registers stand 100 to 450 um away (the west strip's group of band 0
-and the first four groups of band 0's west channel), and the nearest to the
-lanes about 100 to 300 um. A net longer than 600 um is driven through a spare
-``buf_2``. The as-built subsection gives the groups taken and their
-distances.
+``eco/metal/assign_spares.py`` places that logic on the spares of one routed
+layout. Each part stands where its logic joins: the records within 450 um of
+their lane's control registers, the taking cycle, pending updates, clear and
+count in the spine, and the last two gates of every read data bit within
+1 mm of the read data registers. Inside those bounds a seeded annealing takes
+for each cell a free spare of its type so that the squared lengths of the
+nets, weighted by the depth of the deepest path through them and charged the
+way round the macro rows, are least. A tap on an existing signal takes the
+net of that signal (or of its complement, through a spare inverter) nearest
+to the load with fewer than eight loads, and a new load farther than 600 um
+from its driver is fed through one or two spare buf_2. The script writes the
+edits, the spares taken and the count's two-cycle constraints.
 
 A used flop keeps its clock leaf on the free ``clk``, its scan input and
 enable and its place in its chain, so the chains keep their order and
-lengths. Its ``D`` and ``RESET_B`` move from the ties to the patch's logic and
-to the core reset, taken from the nearest leaf of the core reset's buffer
-tree. A used gate's inputs move from the ties to the patch's nets.
+lengths. Its ``D`` moves from its tie to the patch's logic and its ``RESET_B``
+to the nearest leaf of the core reset's buffer tree that has room. A used
+gate's inputs move from the ties to the patch's nets.
 
 Timing
 ~~~~~~
 
-.. list-table:: New paths in functional mode
+The count, ``pending`` and ``count_clear`` change only at the ends of taking
+cycles, so the paths from them into the count get two core cycles
+(``set_multicycle_path -setup 2``, hold at the launching edge), in
+constraints that the assignment writes with the spares' names. The RTL
+assertion ``count_on_take`` holds that condition in every simulation. Every
+other path keeps one cycle:
+
+.. list-table:: Paths of the patch in functional mode
    :header-rows: 1
 
    * - From
      - To
      - Budget
    * - ``saturation_event``, ``state`` and ``phase`` of each lane (gated lane
-       clock)
-     - record bits and count (free ``clk``)
+       clock), the record's own flops
+     - records (free ``clk``)
      - 6.29 ns
-   * - record bits, count, ``update_start``
+   * - records, ``take``, ``start_seen``
+     - ``pending``, ``count_clear``, the count's hold select
+     - 6.29 ns
+   * - count, ``pending``, ``count_clear``
      - count
-     - 6.29 ns
+     - 12.58 ns, two cycles
    * - count, core reset stages (``clk``)
      - read data registers (``axi_clk``)
      - 6.29 ns, one core period between the edges
    * - ``read_word``, ``read_ready`` (``axi_clk``)
      - read data and response registers (``axi_clk``)
      - 12.58 ns
+   * - release 2.0's next state of the read data
+     - read data registers, now through the override's or gate
+     - as in release 2.0
    * - core reset tree
      - ``RESET_B`` of the used flops
      - recovery and removal at 6.29 ns
 
-No exception is added. The flops of the lanes and the spare flops are on
-leaves of one tree with a skew of 0.281 ns, and a fast-corner hold miss is
-mended by a spare ``buf_2`` as a delay or by a longer route. In scan shift
-the used flops shift as before, and their new functional inputs are timed
-at 40 ns. Hold in shift mode is checked like every other mode.
+The lanes' flops and the spare flops are on leaves of one tree (a skew of
+0.281 ns at the port registers in release 2.0). In scan shift the used flops
+shift as before, and their new functional inputs are timed at 40 ns.
 
 Masks
 ~~~~~
 
-Only Metal1 to Metal4 and Via1 to Via3 are made again. The changed nets are
-routed with every other net held, on Metal1 to Metal4, so Metal5, Via4,
-TopVia1 and TopMetal1 stay as released, and sign-off holds them unchanged
-with the base layers (every cell, filler and tap in its place), the clock
-tree, the pins and the outline. An antenna on a changed net is mended by
-its route, since a diode would be a new cell. A script lists the nets whose
-wiring changed and fails if a clock net is among them, and another compares
-the GDS of each revision with its release 2.0 GDS layer by layer and lists
-the layers that differ, which are the masks to make again.
+The changed nets are routed again with the clock nets and every net that
+has wire on Metal5 or above held as special wiring, shape for shape, so that
+the router can neither move nor reroute them. The other nets keep their
+wires but may be moved below Metal5 where a rewired pin has no other way in,
+because with every net held as fixed wiring several spare outputs had no
+access point at all. The router's own ECO mode and do-not-touch marks had
+moved neighbours freely. The changed nets and the neighbours moved are spliced
+into the patched layout, which is then read back and checked for violations,
+antennas and opens.
+
+The lanes' ``saturation_event`` runs only on nets that reach Metal5 (the
+flop's output and the inverter pair behind it), and no spare can read it
+otherwise, so those nets and every other touched net that reached Metal5 are
+routed again below it. Metal5 and Via4 are therefore made again with Metal1 to
+Metal4 and Via1 to Via3, and TopVia1 and TopMetal1 are held. Sign-off's frozen
+check holds TopVia1, TopMetal1, the base layers (every cell, filler and tap in
+its place), the clock tree, the ports, the pins and the outline. ``make
+metal-checks-base`` (and ``-eco``) lists every net whose wiring or
+connections changed and fails on a clock net, a supply net or any net that
+the flow did not route, compares the GDS with release 2.0's layer by layer,
+fails on any layer outside Metal1 to Metal5 and Via1 to Via4, and lists the
+masks to make again.
 
 Spares left
 ~~~~~~~~~~~
 
 After the change every region (the areas of section Spare cells) must keep
-at least half of each spare type that it holds, rounded down, unused: inputs
-on their ties and outputs open. The spare list check counts them by type and
-region against that minimum.
+at least a third of each spare type that it holds, rounded down, unused:
+inputs on their ties and outputs open. The spare list check counts them by
+type and region against that minimum. Rounding down lets the patch use the
+west strip's single groups, the only spares within 150 um of the read data
+registers.
 
 Status
 ------
