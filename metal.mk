@@ -100,15 +100,13 @@ METAL_START_DB_eco = $(ECO_RESULTS)/6_final.odb
 METAL_SDC_base = $(SDC)
 METAL_SDC_eco = $(ECO_SDC)
 METAL_CORES ?= 4
-# Ground around each rewired cell in which other nets below Metal5 may be moved to reach its pins
-METAL_ACCESS_MARGIN_UM := 3.0
 
 # Results of a revision: metal_results REVISION
 metal_results = $(METAL)/$(1)/results/ihp-sg13g2/$(TOP)/metal
 metal_log = $(METAL)/$(1)/logs/ihp-sg13g2/$(TOP)/metal/$(2).log
 METAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
   FLOW_VARIANT=metal SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(METAL_CORES) $(FLOW_TOOL_ARGS) ECO_DIR=$(PROJECT_DIR)/eco \
-  EXTRACTION_DIR=$(EXTRACTION_DIR) METAL_TOOL_HOOKS=$(METAL_TOOL_HOOKS) METAL_ACCESS_MARGIN_UM=$(METAL_ACCESS_MARGIN_UM)
+  EXTRACTION_DIR=$(EXTRACTION_DIR) METAL_TOOL_HOOKS=$(METAL_TOOL_HOOKS)
 
 define metal_revision
 .PHONY: metal-$(1)
@@ -209,3 +207,19 @@ metal-drc-extra-base: $(call metal_results,base)/6_final.gds
 
 metal-drc-extra-eco: $(call metal_results,eco)/6_final.gds
 	signoff run signoff/join_engine_metal_drc.toml -D revision=eco --only drc --out $(SIGNOFF_OUT)/metal_drc_extra_eco
+
+# List the worst setup and hold slack at every endpoint of the patch (the used flops and the read data)
+define metal_paths
+.PHONY: metal-paths-$(1)
+metal-paths-$(1): $(METAL)/$(1)/checks/new_paths.txt
+
+$(METAL)/$(1)/checks/new_paths.txt: $(call metal_results,$(1))/metal_patch.odb eco/metal/new_paths.tcl
+	@mkdir -p $(METAL)/$(1)/checks
+	$(METAL_ORFS) WORK_HOME=$(METAL)/$(1) ECO_SDC=$(METAL)/$(1)/func.sdc run RUN_SCRIPT=$(PROJECT_DIR)/eco/metal/new_paths.tcl \
+	  RUN_LOG_NAME_STEM=new_paths METAL_SPARES=$(METAL)/$(1)/spares.txt METAL_PATHS_REPORT=$$@ > /dev/null \
+	  || { tail -20 $(call metal_log,$(1),new_paths); exit 1; }
+	@cat $$@
+endef
+
+$(eval $(call metal_paths,base))
+$(eval $(call metal_paths,eco))

@@ -317,6 +317,41 @@ type, place and orientation and the same net on each of its 4,170 pins. In relea
 1,862 spare cells as the base, each with the same type, place and
 orientation (their pins' nets were not compared in that run).
 
+Metal revision
+--------------
+
+Release 2.1 is a metal revision of both release 2.0 layouts: the base and
+the ECO revision each have one, with the base masks of release 2.0 (Join
+engine interface and specification, sections Metal revision). It adds the
+read-only register SATURATION_COUNT at 0x044. ID keeps version 0x01, so
+software tells release 2.1 from 2.0 by the response to a read of 0x044:
+OKAY in 2.1, SLVERR in 2.0. The ports, pins, outline, macros, power grid,
+clock tree and every cell stand as in release 2.0, and the LEF of each
+revision is unchanged.
+
+.. list-table:: Masks to make again
+   :header-rows: 1
+
+   * - Revision
+     - Masks
+     - Held
+   * - Base, metal revision
+     - Metal1 to Metal5, Via1 to Via4
+     - every base layer, TopVia1, TopMetal1
+   * - ECO, metal revision
+     - Metal1 to Metal5, Via1 to Via4
+     - every base layer, TopVia1, TopMetal1
+
+Metal5 and Via4 are made again because the lanes' saturation events, which
+the change must read, run only on nets that reach Metal5. The change uses
+193 of the 1,463 spare gates and flops in 48 groups, mostly in the spine of
+bands 0 to 2 and in the west channels and west strips of bands 0 to 2. Every
+region keeps at least a third of each spare type, and 1,270 spares are left:
+all of band 3's, of the east channels and of the coefficient regions, and
+most of the rest. The west strip's groups of bands 0 and 1, beside the
+register file, have little left. ``make metal-checks-base`` (and ``-eco``)
+lists the spares used and left by region and type.
+
 Hand-off views
 --------------
 

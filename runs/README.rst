@@ -421,6 +421,66 @@ default.
      - 0
      - 2.245 mm2 of cells, 66.4%, die 6.978 mm2; 62.08 mW, idle 14.90 mW;
        ECO 613 cells added and moved
+   * - 40
+     - working tree after 28b1b2c
+     - Metal revision of the base, patch mapped for area on the nearest
+       spares, routed by the router's ECO mode
+     - -24.703
+     - -161.800
+     - +0.021
+     - 0
+     - 0
+     - 0 cells changed, about 110 spares
+   * - 41
+     - working tree
+     - Metal revision of the base, patch mapped again for speed, annealed
+       assignment, count in the spine
+     - -0.597
+     - -1.113
+     - +0.021
+     - 0
+     - 0
+     - 0 cells changed; 31 neighbours moved
+   * - 42
+     - working tree
+     - Metal revision of the base, clock and upper-layer nets held as
+       special wiring, parts and repeaters, registered pending updates
+     - -1.511
+     - -6.220
+     - +0.021
+     - 0
+     - 0
+     - 0 cells changed; 16 neighbours moved
+   * - 43
+     - working tree
+     - Metal revision of the base, count taking updates every second cycle
+       with two-cycle paths
+     - -1.729
+     - -7.441
+     - +0.021
+     - 0
+     - 0
+     - 0 cells changed
+   * - 44
+     - 8c3aa79
+     - Both metal revisions: taking-cycle copy, or-gate override, core reset
+       mask beside the count
+     - base -0.797 (sign-off -0.799), ECO -0.728
+     - base -1.989, ECO -1.887
+     - +0.021
+     - 0
+     - 0
+     - 0 cells changed; 187 spares, 14 neighbours moved
+   * - 45
+     - working tree after 8c3aa79
+     - Both metal revisions after the second review: START mask, one-cycle
+       path of each count bit from itself, asserted report window
+     - base -0.587, ECO -0.700
+     - base -1.454, ECO -1.609
+     - base +0.022, ECO +0.021
+     - 0
+     - 0
+     - 0 cells changed; 193 spares, Metal1 to Metal5 and Via1 to Via4
 
 Run 7 is a trial of the outline. From run 8 on, the committed floorplan is
 the freeze outline, and setup and hold are given after extraction: the flow's
@@ -436,6 +496,8 @@ run by the whole sign-off.
      - Runs
    * - first_synthesis.rst
      - 1, 2, 3
+   * - metal.rst
+     - 40 to 45, the metal revisions of release 2.1
    * - first_placement.rst
      - 4, 5, 6, 7
    * - first_full_pass.rst

@@ -1000,11 +1000,13 @@ def main():
             stream.write("# Two-cycle paths of the saturation count\n")
             stream.write("# The count, its pending updates and its clear take new values only at the end of every\n")
             stream.write("# second core cycle (take), which the RTL's assertion count_on_take checks in every simulation,\n")
-            stream.write("# so the paths from them into the count have two cycles, and hold is checked at the launching edge.\n")
-            stream.write(f"set saturation_count_starts [get_cells {{{' '.join(starts)}}}]\n")
-            stream.write(f"set saturation_count_ends [get_cells {{{' '.join(ends)}}}]\n")
-            stream.write("set_multicycle_path -setup 2 -from $saturation_count_starts -to $saturation_count_ends\n")
-            stream.write("set_multicycle_path -hold 1 -from $saturation_count_starts -to $saturation_count_ends\n")
+            stream.write("# so the paths from them into another bit of the count have two cycles, and hold is checked at\n")
+            stream.write("# the launching edge. A bit's path from itself keeps one cycle, because between taking cycles\n")
+            stream.write("# the bit holds its own value through it, while take, one cycle too, masks the others.\n")
+            for end in ends:
+                others = " ".join(start for start in starts if start != end)
+                stream.write(f"set_multicycle_path -setup 2 -from [get_cells {{{others}}}] -to [get_cells {end}]\n")
+                stream.write(f"set_multicycle_path -hold 1 -from [get_cells {{{others}}}] -to [get_cells {end}]\n")
         print(f"assign_spares: wrote {path} with two-cycle paths from {len(starts)} registers into {len(ends)}")
 
     with open(options.edits, "w") as stream:

@@ -4,8 +4,6 @@ source [file join $::env(ECO_DIR) helpers.tcl]
 source $::env(METAL_TOOL_HOOKS)
 eco::load $::env(METAL_INPUT_DB)
 set block [ord::get_db_block]
-set original [eco::cell_states $block]
-set report $::env(REPORTS_DIR)/metal_patch.rpt
 
 # Read the edits
 set stream [open $::env(METAL_EDITS)]

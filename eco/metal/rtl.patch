@@ -75,13 +75,19 @@ diff -ruN a/lane_control.sv b/lane_control.sv
  
    // Vector fetch from the correlator
    output logic                 fetch_valid,
-@@ -590,6 +591,10 @@
+@@ -590,6 +591,16 @@
      end
    end
  
 +  // Close the saturation record of the update before at phases 6 and 7, after its last report and before
 +  // the first of this update
 +  assign record_close = running && phase[5:1] == 5'd3;
++
++  // Check that no saturation report arrives between the last one of the update before and the first of this
++  // one, around the record's close
++  report_window : assert property (@(posedge clk) disable iff (!reset_n)
++                                   (running && phase >= 6'(1 + 2 * HOPS) && phase <= 6'(7 + 2 * HOPS))
++                                   |-> !saturation_event);
 +
    assign saturation_seen = saturation_in != 4'd0
                             || (take_partial && (clamps(y_rounded_re) || clamps(y_rounded_im)))
@@ -136,7 +142,7 @@ diff -ruN a/register_file.sv b/register_file.sv
 diff -ruN a/saturation_count.sv b/saturation_count.sv
 --- a/saturation_count.sv
 +++ b/saturation_count.sv
-@@ -0,0 +1,96 @@
+@@ -0,0 +1,93 @@
 +// Saturation count
 +
 +module saturation_count #(
@@ -219,18 +225,15 @@ diff -ruN a/saturation_count.sv b/saturation_count.sv
 +    end
 +  end
 +
-+  // Show 0 while the core is in reset, because the count clears two cycles after CORE_RESET rises; the mask
-+  // stands beside the count, so that the reset's far stages stay off the read select
-+  assign visible_count = core_in_reset ? 10'd0 : count;
++  // Show 0 while the core is in reset, because the count clears two cycles after CORE_RESET rises, and from
++  // the cycle after an accepted START until the count is cleared; the mask stands beside the count, so that
++  // the reset's far stages stay off the read select
++  assign visible_count = (core_in_reset || start_seen || count_clear) ? 10'd0 : count;
 +
 +  // Check that the count and what feeds its adder change only after a taking cycle, which their two-cycle
-+  // paths rest on, and that no report lands on a record's close
++  // paths rest on
 +  count_on_take : assert property (@(posedge clk) disable iff (!reset_n)
 +                                   !take |=> $stable(count) && $stable(pending) && $stable(count_clear));
-+  for (genvar l = 0; l < LANES; l++) begin : g_check
-+    report_outside_close : assert property (@(posedge clk) disable iff (!reset_n)
-+                                            record_close[l] |-> !saturation_event[l]);
-+  end
 +
 +endmodule
 diff -ruN a/saturation_read.sv b/saturation_read.sv

@@ -1,0 +1,173 @@
+Metal revision
+==============
+
+Release 2.1 adds SATURATION_COUNT to both routed databases of release 2.0
+with spare cells and wires alone (specification, section Metal revision).
+This record gives the runs that built the change on the base, in the order
+they decided it, and the figures of the two metal revisions as they stand.
+Every run started from release 2.0's base DEF, which the unchanged flow
+rebuilt byte for byte on this machine (sha256 46e2fa8f...; the ECO revision's
+efc986f5...), and ran the assignment, the rewiring and the routing at four
+threads. Runs 40 to 44 ran from the working tree while the scripts took
+shape, between commits 28b1b2c and 8c3aa79, and run 45 from commit
+8c3aa79 with the fixes of the second review. The slack is the flow's, from
+its own extraction in the functional constraints at the slow corner, unless
+sign-off is named.
+
+Runs
+----
+
+.. list-table:: Attempts on the base
+   :header-rows: 1
+   :widths: 6 44 14 36
+
+   * - Run
+     - Change
+     - Setup (ns)
+     - What limited it
+   * - 40
+     - Patch mapped for area (a ripple adder), each cell on the nearest free
+       spare of its type, changed nets routed by the router's ECO mode
+     - -24.703
+     - 15 gates from a lane's event through the carry into the count, spread
+       over two channel rows; nets of 0.28 to 0.34 pF took 3 to 4.6 ns a gate
+   * - 41
+     - Patch mapped again alone at 1.6 ns (nine gates in the carry), the
+       count in the spine, a seeded annealing on squared net lengths
+     - -0.597 (count -0.17, read data -0.60)
+     - the router moved 31 neighbouring nets despite do-not-touch marks
+   * - 42
+     - Every other net held as special wiring: no route (DRT-0073, spare
+       outputs with no access point); neighbours released around the cells:
+       a released net's own pin then had none. Clock and upper-layer nets
+       held, the others movable below Metal5: routed clean, 16 neighbours
+       moved; a registered pending update and clear
+     - -1.511
+     - the count's carry from its own bits (7 gates of about 1 ns each at the
+       slow corner) and the read data through far or-gates
+   * - 43
+     - The count takes updates every second cycle, with two-cycle paths
+       into it and an assertion of the condition
+     - -3.058, then -1.729
+     - the taking cycle's fan-out of 13 across the spine, then the core
+       reset's logic and the read select spread over two channel rows
+   * - 44
+     - A copy of the taking cycle beside the records, the read override as
+       an or-gate, the west strip's single groups open to the patch, the
+       core reset's mask moved beside the count; taps kept off nets with
+       Metal5 wiring, then not
+     - -0.797 (sign-off -0.799)
+     - the lanes' event exists only on nets that reach Metal5, and keeping
+       off them moved the taps of ``update_start`` (-2.420); read data paths
+   * - 45
+     - Second review: the count shows 0 from the cycle after START until it
+       is cleared, a bit's path from itself keeps one cycle, the report
+       window is asserted around the close
+     - base -0.587, ECO -0.700
+     - four read data bits, below
+
+From run 42 on, the routing held the clock nets and every net with wire on
+Metal5 or above as special wiring. The other nets could be moved below
+Metal5, and the splice took the 13 to 17 that the router moved. No clock net
+and no supply net changed in any of them.
+
+The read data registers
+-----------------------
+
+The remaining misses are release 2.0's own read paths. The released next
+state of each read data bit reaches its register within about 0.7 ns of the
+AXI edge (from the core reset's stages through the register file's read
+multiplexer), and it now passes the override's or-gate. Only the west
+strip's one group of band 0 stands within 150 um of those registers, so the
+or-gates of most bits stand 200 to 1,000 um away, in band 0's and band 1's
+channels:
+
+.. code-block:: text
+
+   endpoint                             setup_ns  hold_ns  worst setup startpoint
+   u_register_file.s_axi_rdata[0]        -0.587    0.891  u_core_reset.stage[1]
+   u_register_file.s_axi_rdata[1]        -0.082    0.754  count_clear (spare_band2_spine_1_flop)
+   u_register_file.s_axi_rdata[2]        -0.225    0.895  u_core_reset.stage[1]
+   u_register_file.s_axi_rdata[4]        -0.560    0.760  u_core_reset.stage[3]
+   u_register_file.s_axi_rresp[1]         6.940    0.410  u_register_file.read_word[3]
+
+An or-gate beside each register would mend them, and the layout has no
+spare there. The miss stands in the pending list of both metal revisions.
+
+Paths of the patch
+------------------
+
+``make metal-paths-base`` and ``-eco`` give the worst setup slack at the
+slow corner and hold slack at the fast corner at every endpoint of the
+patch. On the base (run 45):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Setup (ns)
+     - Hold (ns)
+   * - Count bits, two cycles but from themselves
+     - +0.155 to +2.436
+     - +0.342 to +0.798
+   * - ``pending``, ``count_clear``, ``start_seen``, ``take``
+     - +2.374 to +4.158
+     - +0.415 to +0.529
+   * - Records, ``counted``, ``record_take``
+     - +2.440 to +4.654
+     - +0.328 to +0.511
+   * - ``s_axi_rdata[9:0]``
+     - -0.587 to +1.013
+     - +0.393 to +0.895
+   * - ``s_axi_rresp[1]``
+     - +6.940
+     - +0.410
+
+Hold needs no delay: the worst hold of the layout stays release 2.0's
++0.021 ns.
+
+Both revisions
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO revision
+   * - Spares used
+     - 193 in 48 groups: 20 flops, 30 a21oi, 3 a22oi, 28 buf_2, 42 inv_2,
+       4 mux2, 24 nand2, 36 nor2 (about 30 of the buffers are repeaters)
+     - the same spares
+   * - Spares left
+     - 1,270 of 1,463, every region and type at a third or more
+     - 1,270 of 1,463
+   * - Nets routed again
+     - 350 (the patch's, and the neighbours moved below Metal5)
+     - 350
+   * - Clock nets changed
+     - 0 of 4,341
+     - 0 of 4,341
+   * - Masks to make again
+     - Metal1 to Metal5, Via1 to Via4
+     - Metal1 to Metal5, Via1 to Via4
+   * - Router DRC, antennas, opens
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Setup, hold (flow)
+     - -0.587, +0.022 ns
+     - -0.700, +0.021 ns
+
+The lanes' ``saturation_event`` runs only on nets that reach Metal5 (the
+flop's output and the inverter pair behind it), so Metal5 and Via4 are made
+again. With the taps kept off every net with Metal5 wiring, the assignment
+found no net of either lane's event below Metal5 and, in run 44's trial, the
+taps of ``update_start`` and the core reset moved far enough to cost
+1.6 ns on release 2.0's own paths. TopVia1 and TopMetal1 are held.
+
+What was not run
+----------------
+
+The whole sign-off of both metal revisions ran after run 45 (run records in
+section Sign-off below, where they are given). The kit's extra DRC rules ran
+apart (section Extra DRC rules). No release run of release 2.1 was made.
