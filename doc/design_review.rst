@@ -23,7 +23,10 @@ outline, its area recovery and the spare cells were reviewed the same way
 from the specification's section Area, before the RTL and the outline
 changed, and gave cases 43 to 47. The metal revision of release 2.1 was
 reviewed the same way from the specification's section Metal revision and
-the interface's, before its patch was written, and gave cases 48 to 56. Any
+the interface's, before its patch was written, and gave cases 48 to 56. Its
+changed design (the count's taking cycle, the or-gate override, the spares
+kept and the remade upper masks) was reviewed the same way after the first
+layouts and gave cases 57 to 61. Any
 later change of the
 architecture gets the same review before it is built, and its cases are
 added here.
@@ -536,6 +539,43 @@ added here.
      - Low
      - Only written coefficients spill, up to phase 4; the interface says so.
      - Documentation
+   * - 57
+     - The two-cycle constraint into the count also covers each bit's path
+       from itself through the hold select, which must settle in one cycle
+       because the bit reloads its own value between taking cycles.
+     - Medium
+     - Each bit's two-cycle paths start only at the other bits, the pending
+       updates and the clear; its path from itself keeps one cycle, and the
+       taking cycle, one cycle too, masks the others.
+     - ``make metal-paths-base``, ``-eco`` (count bits from themselves)
+   * - 58
+     - With the clear landing up to five cycles after ``update_start``, a
+       read just after the START write's response can return the previous
+       count, against the interface.
+     - Medium
+     - The count reads 0 from the cycle after the START is taken until it
+       is cleared, and the interface states the window.
+     - Count bench, test ``start_clear``
+   * - 59
+     - The assertion checks only the close cycles, while the margin that
+       matters is that no report comes in phases 5 to 11.
+     - Low
+     - Lane control asserts that no report arrives in phases 5 to 11 (3 to 9
+       at four lanes).
+     - Every simulation of the patched RTL
+   * - 60
+     - A third rounded down keeps nothing in the one-group regions beside
+       the register file, where the next register change would land.
+     - Low
+     - Not adopted: the read override needs those groups. The README lists
+       the spares left there as a weakness.
+     - Spare use check
+   * - 61
+     - The claim that the count is final within four cycles after UPDATING
+       falls rests on an edge that neither document gives.
+     - Low
+     - The specification gives the drain's edges and the claim from them.
+     - Count bench, read after UPDATING falls
 
 The testbench runs (``+test=NAME``) are described with the testbench. Every
 check in the last column has run. The twelve testbench runs pass, and the

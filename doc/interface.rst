@@ -615,7 +615,7 @@ update), and the first clamp of an update no sooner than its thirteenth
 cycle. Each report is counted with the update that made it, because a lane's
 record of an update is closed in the seventh and eighth cycles of the next
 update's period. The count takes new updates every second core cycle. It is
-final within four core cycles after STATUS.UPDATING falls, so it is final
+final within two core cycles after STATUS.UPDATING falls, so it is final
 when DONE is set, and reads during an update never decrease.
 
 .. list-table:: SATURATION_COUNT access
@@ -630,15 +630,16 @@ when DONE is set, and reads during an update never decrease.
    * - Write
      - SLVERR, no effect (as in release 2.0)
    * - Accepted START
-     - clears the count within six core cycles; a read issued after the
+     - clears the count; from the core cycle after the START is taken until
+       the count is cleared the register reads 0, so a read issued after the
        START write's response returns the new START's count
    * - Refused START (START_ERROR), ACQUIRE, LOAD, ABORT, ``s_axi_aresetn``
      - no effect on the count
    * - ``rst_n``
      - clears the count
 
-A read taken in the same AXI cycle as the START write, or in the two cycles
-after it, may return the previous START's count.
+A read taken before the START takes effect in the core (at most four core
+cycles after the START write is taken) returns the previous START's count.
 
 Throughput
 ----------

@@ -1913,7 +1913,8 @@ the bounds are phase 10 and phase 2. Each lane therefore keeps a record,
 ``saturated``, which a report sets and which is closed at phases 6 and 7 of
 every update's period (``record_close``, decoded in lane control from
 ``state`` and ``phase``). The record's first report counts the update. An RTL
-assertion holds that no report arrives in a close cycle. The last update's
+assertion in lane control holds that no report arrives between phases 5 and
+11 (3 and 9 at four lanes), around the close. The last update's
 record is never closed, and the next START's first update closes it before
 its own first report. A singular update keeps the full period, because lane
 control's phase counts on while the update is skipped.
@@ -1939,12 +1940,16 @@ only there; an RTL assertion (``count_on_take``) checks both in every
 simulation. The paths from those registers into the count get two cycles in
 the layout's constraints, as section Timing states. ``update_start`` is the
 sequencer's registered accepted START. The count is cleared by it at most
-four cycles later and never after the first report. The record bits, the
+five cycles later and long before the first report. The record bits, the
 count and every register of the patch are reset by the core reset. The count
 can only rise during an update, so reads during an update never decrease. The
-last report of a lane comes in the fifth cycle of its drain and is added at
-most four cycles later, so the count is final within four core cycles after
-STATUS.UPDATING falls, long before the unload ends and DONE is set.
+last report of a lane comes in the fifth cycle of its drain and is in the
+count at most four cycles later. The lanes report idle from the seventh
+cycle of the drain and STATUS.UPDATING falls a cycle after that, so the count
+is final within two core cycles after STATUS.UPDATING falls, long before the
+unload ends and DONE is set. The count shows 0 from the cycle after an
+accepted START until it is cleared, so a read after START never returns the
+previous START's count.
 
 The register file answers word 0x011 (offset 0x044) with OKAY and the count
 in bits 9:0. While the core is in reset it returns 0, as it does for

@@ -472,7 +472,7 @@ default.
      - 0
      - 0 cells changed; 187 spares, 14 neighbours moved
    * - 45
-     - working tree after 8c3aa79
+     - efb83d0
      - Both metal revisions after the second review: START mask, one-cycle
        path of each count bit from itself, asserted report window
      - base -0.587, ECO -0.700

@@ -8,9 +8,9 @@ they decided it, and the figures of the two metal revisions as they stand.
 Every run started from release 2.0's base DEF, which the unchanged flow
 rebuilt byte for byte on this machine (sha256 46e2fa8f...; the ECO revision's
 efc986f5...), and ran the assignment, the rewiring and the routing at four
-threads. Runs 40 to 44 ran from the working tree while the scripts took
-shape, between commits 28b1b2c and 8c3aa79, and run 45 from commit
-8c3aa79 with the fixes of the second review. The slack is the flow's, from
+threads. Runs 40 to 43 ran from the working tree while the scripts took
+shape, between commits 28b1b2c and 8c3aa79, run 44 from commit 8c3aa79 and
+run 45 from commit efb83d0, which carries the fixes of the second review. The slack is the flow's, from
 its own extraction in the functional constraints at the slow corner, unless
 sign-off is named.
 
