@@ -223,3 +223,15 @@ endef
 
 $(eval $(call metal_paths,base))
 $(eval $(call metal_paths,eco))
+
+# Run the SATURATION_COUNT bench, the scan shift and the reset check on a metal revision's final netlist
+define metal_gate_checks
+.PHONY: metal-gate-checks-$(1)
+metal-gate-checks-$(1): $(call metal_results,$(1))/6_final.gds
+	$$(MAKE) --no-print-directory count-bench-gates NETLIST=$(call metal_results,$(1))/6_final.v COUNT_WORK=$(METAL)/$(1)/count_bench
+	tools/scan_shift.sh $(call metal_results,$(1))/6_final.v $(METAL)/$(1)/gatechecks/scan_shift
+	tools/reset_x.sh $(call metal_results,$(1))/6_final.v $(METAL)/$(1)/gatechecks/reset_x
+endef
+
+$(eval $(call metal_gate_checks,base))
+$(eval $(call metal_gate_checks,eco))

@@ -8,7 +8,7 @@ patience = 3
 # Functional constraints with the saturation count's two-cycle paths, written with the spares it takes
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc", "build/metal/base/count.sdc"]
+sdc = ["constraints/func.sdc", "$metal_work/count.sdc"]
 
 [[mode]]
 name = "shift"
@@ -20,6 +20,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # Release 2.0's routed database, which the metal revision starts from, and the metal revision's results
 [vars]
 start_def = "build/flow/results/ihp-sg13g2/join_engine/base/6_final.def"
+metal_work = "build/metal/base"
 metal_results = "build/metal/base/results/ihp-sg13g2/join_engine/metal"
 
 [files]
