@@ -177,6 +177,8 @@ model-check:
 
 SIGNOFF := signoff run signoff/join_engine.toml
 SIGNOFF_ECO := signoff run signoff/join_engine_eco.toml
+SIGNOFF_METAL := signoff run signoff/join_engine_metal.toml
+SIGNOFF_ECO_METAL := signoff run signoff/join_engine_eco_metal.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 PLACED_DEF := $(RESULTS)/3_place.def
 PLACED_NETLIST := $(RESULTS)/3_place.v
@@ -324,7 +326,9 @@ area-compare-fault: $(COMPARE_WORK)/release.sv
 feed-points: $(FINAL_GDS)
 	python3 scripts/feed_points.py $(FINAL_DEF) signoff/feed_points.toml
 
-# Rebuild both revisions to GDS, then run the whole sign-off of each and the project's own checks
+# Rebuild both revisions and both metal revisions to GDS, then run the whole sign-off of each and the
+# project's own checks; the metal revisions' equivalence proof (make metal-equivalence) and the kit's
+# extra DRC rules (make metal-drc-extra-base, -eco) run apart
 signoff: feed-points
 	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/whole
 	$(MAKE) floorplan-check slack-check gate-checks idle-power
@@ -333,6 +337,12 @@ signoff: feed-points
 	$(SIGNOFF_ECO) --record --out $(SIGNOFF_OUT)/eco
 	$(MAKE) eco-check eco-check-fault eco-floorplan-check eco-gate-checks eco-equivalence eco-clock-tree handoff
 	$(MAKE) clock-tree-report CLOCK_TREE_REVISION=eco
+	$(MAKE) metal-base metal-eco metal-synth
+	$(SIGNOFF_METAL) --record --out $(SIGNOFF_OUT)/metal
+	$(SIGNOFF_ECO_METAL) --record --out $(SIGNOFF_OUT)/eco_metal
+	$(MAKE) metal-checks-base metal-checks-eco metal-paths-base metal-paths-eco metal-gate-checks-base \
+	  metal-gate-checks-eco count-bench count-bench-fault metal-compare metal-compare-fault \
+	  route-diff-fault gds-layers-fault spare-use-fault
 
 # Measure the base layout's power on the idle bench alone
 idle-power: idle-design-check $(FINAL_GDS)

@@ -2111,6 +2111,34 @@ type and region against that minimum. Rounding down lets the patch use the
 west strip's single groups, the only spares within 150 um of the read data
 registers.
 
+Metal revision as built
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 45 (commit efb83d0, run record Metal revision) built both metal
+revisions from release 2.0's databases. Both use the same 193 spares in 48
+groups: 20 flops (the ten count bits, the two records and their counted
+bits, the two pending updates, the clear, ``start_seen``, ``take`` and the
+records' copy of it) and 173 gates, about 30 of them repeaters. They stand in
+the spine of bands 0 to 2 (the count), in band 1's and band 2's west channels
+beside the lanes (the records, 130 to 450 um from lane control's registers),
+and in the west channels and west strips of bands 0 and 1 (the read
+override, 100 to 1,000 um from the read data registers). 1,270 of 1,463
+spares are left, every region and type at a third or more. No cell is added,
+removed, moved or resized, no clock net is rerouted, the router's DRC,
+antennas and opens are clean, and 350 nets are routed again, 14 of them
+neighbours that the router moved below Metal5.
+
+Every path of the count, the records and the clear meets (count bits from
++0.155 ns, the rest from +2.374 ns), and hold meets (+0.022 ns on the base,
++0.021 ns on the ECO revision, both release 2.0's own worst paths). Four
+read data bits miss at the slow corner: -0.588 ns on the base by sign-off
+(-0.587 ns by the flow) and -0.700 ns on the ECO revision by the flow,
+because the released next state of those bits reached its register with
+about 0.7 ns to spare and now passes an or-gate 200 to 1,000 um away. Seven
+patch nets exceed the slew limit of 2.507 ns and one count bit's output the
+load limit of 300 fF, on nets of up to 2 mm between the count and the read
+override. These misses stand in the pending list.
+
 Status
 ------
 

@@ -10,6 +10,44 @@ builds and reads back the hand-off views of both revisions. Both sign-offs
 record their figures in ``runs/signoff.csv``. A release is named by the
 commit that its run was made from.
 
+Release 2.1 (not made)
+----------------------
+
+Release 2.1 is the metal revision of both release 2.0 layouts (run record
+Metal revision). ``make signoff`` now rebuilds and signs off release 2.0's
+two revisions and then both metal revisions, but no release run of it was
+made, because the metal revisions still miss: four read data paths at the
+slow corner, the slew and load limits on up to eight patch nets, the upper
+masks that the lanes' event forces to be made again, and the equivalence
+proof, which ends undecided. Release 2.0 stays the signed-off release.
+
+The whole sign-off of the base's metal revision ran once on run 45's layout
+(commit efb83d0, not a release run, without ``--record``)::
+
+  FAIL  electrical   11 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 7 pins over; worst spare_band0_channel_west_3_aoi21/A2 3.193 ns (at most 2.507)
+        fail capacitance/func/slow_1p08V_125C: 1 pins over; worst spare_band2_spine_0_flop/Q 486.3 fF (at most 300)
+  OPEN  slack        38 of 39 items passed
+        fail setup/func/slow_1p08V_125C: -0.58786 ns (at least 0), u_core_reset.stage[1]$_DFF_P_/Q to
+        u_register_file.s_axi_rdata[0]$_DFFE_PP0P_/D; 4 of 34877 endpoints miss, by 1.457 ns in all
+  PASS  frozen       8 of 8 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  goals        6 of 6 items passed
+  figures: ... power_mw=62.293 ... setup_slack_ns=-0.58786 hold_slack_ns=0.033184 ... metal_cells_changed=0
+  SIGNOFF FAIL join_engine_metal (not signed off): 28 passed; failed: electrical, record; open: slack
+
+The record check failed because that run was not made with ``--record``.
+Every other check passed: the bench and gate-level benches (the locked
+testbench on the patched RTL and both netlists, and the SATURATION_COUNT
+bench as an extra bench), coverage and mutants, the frozen check against
+release 2.0's base DEF (base layers, clock tree, ports, pins, pin order,
+outline, TopVia1 and TopMetal1), equivalence with the resynthesized patched
+netlist, the RTL check, IR drop, power (62.29 mW on the workload, within the
+goal of 75 mW), LVS and the kit's DRC without its extra rules.
+
 Release 2.0 (run 39)
 --------------------
 
