@@ -1,6 +1,11 @@
 Spare cell trial
 ================
 
+This record is history. The metal revisions of release 2.1 (run record
+Metal revision) make a real change of function on both of release 2.0's
+routed databases from the spare cells, and replace this trial as the
+evidence that the spares serve.
+
 This trial shows that the spare cells of the base can take a change of
 function with wires alone. It ran ``make spare-trial`` on the routed base of
 commit 32cd81d (run 37, ``6_final.def`` sha256 3166dc31...cf31), with the
