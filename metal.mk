@@ -79,7 +79,7 @@ $(METAL_DERIVE)/design.v: $(METAL_DERIVE)/design.sha
 
 # Take the fan-in of the new and changed registers down to registers, ports and released next states
 $(METAL_DERIVE)/cone.sv: $(METAL_DERIVE)/design.v
-	python3 eco/metal/derive_patch.py $< --patch-modules saturation_count saturation_read \
+	PYTHONHASHSEED=0 python3 eco/metal/derive_patch.py $< --patch-modules saturation_count saturation_read \
 	  --reset-like u_sequencer.update_start $(METAL_LEFS) --output $(METAL_DERIVE)/patch.json \
 	  --cone $@ --cone-period $(METAL_CONE_PERIOD) --cone-multicycle '(count_[0-9]+|pending_[0-9]+|count_clear).*:count_[0-9]+.*' --cone-late 'take.*=0.5'
 
@@ -121,9 +121,10 @@ $(METAL)/$(1)/start.ok: $(METAL_START_DB_$(1))
 	@echo "metal-$(1): start DEF is release 2.0's, sha256 $(METAL_START_SHA_$(1))"
 	@touch $$@
 
-# Take the spares nearest to the logic that each new cell joins
+# Take the spares nearest to the logic that each new cell joins, with a fixed hash seed, because the annealing
+# sums costs over sets of names, whose order follows the seed
 $(METAL)/$(1)/edits.txt: $(METAL_DERIVE)/cone_mapped.v $(METAL)/$(1)/start.ok eco/metal/assign_spares.py
-	python3 eco/metal/assign_spares.py --cone $(METAL_DERIVE)/cone_mapped.v --patch $(METAL_DERIVE)/patch.json \
+	PYTHONHASHSEED=0 python3 eco/metal/assign_spares.py --cone $(METAL_DERIVE)/cone_mapped.v --patch $(METAL_DERIVE)/patch.json \
 	  --ports $(METAL_DERIVE)/cone.sv.ports.json --def $(METAL_START_DB_$(1):.odb=.def) $(METAL_LEFS) $(METAL_PARTS) \
 	  --edits $$@ --report $(METAL)/$(1)/spares.txt --multicycle 'count_[0-9]*,pending_*,count_clear*:count_[0-9]*=$(METAL)/$(1)/count.sdc'
 	printf 'source %s\nsource %s\n' $(abspath $(METAL_SDC_$(1))) $(METAL)/$(1)/count.sdc > $(METAL)/$(1)/func.sdc
