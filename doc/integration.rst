@@ -326,8 +326,12 @@ engine interface and specification, sections Metal revision). It adds the
 read-only register SATURATION_COUNT at 0x044. ID keeps version 0x01, so
 software tells release 2.1 from 2.0 by the response to a read of 0x044:
 OKAY in 2.1, SLVERR in 2.0. The ports, pins, outline, macros, power grid,
-clock tree and every cell stand as in release 2.0, and the LEF of each
-revision is unchanged.
+clock tree and every cell stand as in release 2.0. The LEF of each metal
+revision holds the same lines as release 2.0's of the same revision; only
+the order of its two supply pins differs, because the metal revision's
+database is read back from its DEF. The timing views and SPEF come from the
+metal revisions' own layouts, whose read data paths miss at the slow corner
+(section Metal revision of the specification).
 
 .. list-table:: Masks to make again
    :header-rows: 1

@@ -165,6 +165,20 @@ found no net of either lane's event below Metal5 and, in run 44's trial, the
 taps of ``update_start`` and the core reset moved far enough to cost
 1.6 ns on release 2.0's own paths. TopVia1 and TopMetal1 are held.
 
+Hand-off views
+--------------
+
+``make handoff-views`` built and read back the views of both metal
+revisions from run 45's databases (``HANDOFF_REVISION=metal_base`` and
+``metal_eco``, with each revision's functional constraints and the count's
+two-cycle paths): 24 read-back checks pass on each. The model sessions read
+the read data paths' miss again (setup -0.587 ns on the base and -0.700 ns on
+the ECO revision at the slow corner; hold +0.019 ns at the fast corner on
+both). Each LEF holds the same lines as release 2.0's LEF of the same
+revision, compared sorted line by line with the views that ``make handoff``
+built from release 2.0's databases; only the order of the two supply pins
+differs, because the metal revision's database is read back from its DEF.
+
 What was not run
 ----------------
 
