@@ -236,3 +236,16 @@ endef
 
 $(eval $(call metal_gate_checks,base))
 $(eval $(call metal_gate_checks,eco))
+
+# Build and read back the hand-off views of a metal revision
+define metal_handoff
+.PHONY: handoff-metal-$(1)
+handoff-metal-$(1): $(call metal_results,$(1))/6_final.gds
+	+$$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=metal_$(1) \
+	  HANDOFF_ODB=$(call metal_results,$(1))/6_final.odb HANDOFF_DEF=$(call metal_results,$(1))/6_final.def \
+	  HANDOFF_NETLIST=$(call metal_results,$(1))/6_final.v HANDOFF_GDS=$(call metal_results,$(1))/6_final.gds \
+	  HANDOFF_FUNC_SDC=$(METAL)/$(1)/func.sdc HANDOFF_SHIFT_SDC=$(PROJECT_DIR)/constraints/shift.sdc
+endef
+
+$(eval $(call metal_handoff,base))
+$(eval $(call metal_handoff,eco))
