@@ -342,7 +342,7 @@ signoff: feed-points
 	$(SIGNOFF_ECO_METAL) --record --out $(SIGNOFF_OUT)/eco_metal
 	$(MAKE) metal-checks-base metal-checks-eco metal-paths-base metal-paths-eco metal-gate-checks-base \
 	  metal-gate-checks-eco count-bench count-bench-fault metal-compare metal-compare-fault \
-	  route-diff-fault gds-layers-fault spare-use-fault
+	  route-diff-fault gds-layers-fault spare-use-fault handoff-metal-base handoff-metal-eco
 
 # Measure the base layout's power on the idle bench alone
 idle-power: idle-design-check $(FINAL_GDS)
