@@ -124,7 +124,80 @@ patch. On the base (run 45):
      - +0.410
 
 Hold needs no delay: the worst hold of the layout stays release 2.0's
-+0.021 ns.
++0.021 ns. Every endpoint of the base's metal revision, in ns (``make
+metal-paths-base``, run 45):
+
+.. code-block:: text
+
+   endpoint                               register            setup    hold
+   spare_band2_spine_0_flop               count_5            +0.308  +0.798
+   spare_band2_spine_1_flop               count_clear        +3.501  +0.420
+   spare_band2_spine_3_flop               start_seen         +2.447  +0.415
+   spare_band1_spine_7_flop               take               +4.158  +0.529
+   spare_band0_spine_4_flop               count_2            +2.411  +0.344
+   spare_band0_spine_8_flop               pending_0          +2.693  +0.460
+   spare_band0_spine_2_flop               pending_1          +2.374  +0.485
+   spare_band0_spine_3_flop               count_0            +1.131  +0.483
+   spare_band0_spine_0_flop               count_1            +1.395  +0.418
+   spare_band1_spine_4_flop               count_4            +1.953  +0.687
+   spare_band0_spine_7_flop               count_3            +1.357  +0.459
+   spare_band1_channel_west_10_flop       saturated_0        +3.213  +0.383
+   spare_band1_channel_west_11_flop       counted_0          +2.440  +0.510
+   spare_band2_channel_west_7_flop        saturated_1        +2.639  +0.328
+   spare_band2_channel_west_8_flop        counted_1          +2.726  +0.511
+   spare_band1_channel_west_8_flop        record_take        +4.654  +0.371
+   spare_band1_spine_3_flop               count_8            +0.155  +0.464
+   spare_band1_spine_1_flop               count_7            +1.452  +0.409
+   spare_band1_spine_0_flop               count_6            +2.436  +0.342
+   spare_band1_spine_6_flop               count_9            +0.758  +0.703
+   u_register_file.s_axi_rdata[0]         s_axi_rdata[0]     -0.587  +0.891
+   u_register_file.s_axi_rdata[1]         s_axi_rdata[1]     -0.082  +0.754
+   u_register_file.s_axi_rdata[2]         s_axi_rdata[2]     -0.225  +0.895
+   u_register_file.s_axi_rdata[3]         s_axi_rdata[3]     +0.207  +0.779
+   u_register_file.s_axi_rdata[4]         s_axi_rdata[4]     -0.560  +0.760
+   u_register_file.s_axi_rdata[5]         s_axi_rdata[5]     +0.300  +0.602
+   u_register_file.s_axi_rdata[6]         s_axi_rdata[6]     +0.842  +0.415
+   u_register_file.s_axi_rdata[7]         s_axi_rdata[7]     +1.013  +0.393
+   u_register_file.s_axi_rdata[8]         s_axi_rdata[8]     +0.463  +0.559
+   u_register_file.s_axi_rdata[9]         s_axi_rdata[9]     +0.895  +0.423
+   u_register_file.s_axi_rresp[1]         s_axi_rresp[1]     +6.940  +0.410
+
+And of the ECO revision's (``make metal-paths-eco``):
+
+.. code-block:: text
+
+   endpoint                               register            setup    hold
+   spare_band2_spine_0_flop               count_5            +0.402  +0.780
+   spare_band2_spine_1_flop               count_clear        +3.525  +0.412
+   spare_band2_spine_3_flop               start_seen         +2.583  +0.408
+   spare_band1_spine_7_flop               take               +4.175  +0.523
+   spare_band0_spine_4_flop               count_2            +2.516  +0.342
+   spare_band0_spine_8_flop               pending_0          +2.724  +0.460
+   spare_band0_spine_2_flop               pending_1          +2.304  +0.497
+   spare_band0_spine_3_flop               count_0            +1.228  +0.483
+   spare_band0_spine_0_flop               count_1            +1.535  +0.410
+   spare_band1_spine_4_flop               count_4            +1.978  +0.690
+   spare_band0_spine_7_flop               count_3            +1.452  +0.458
+   spare_band1_channel_west_10_flop       saturated_0        +3.246  +0.369
+   spare_band1_channel_west_11_flop       counted_0          +2.507  +0.497
+   spare_band2_channel_west_7_flop        saturated_1        +2.453  +0.327
+   spare_band2_channel_west_8_flop        counted_1          +2.503  +0.525
+   spare_band1_channel_west_8_flop        record_take        +4.625  +0.377
+   spare_band1_spine_3_flop               count_8            -0.073  +0.461
+   spare_band1_spine_1_flop               count_7            +1.253  +0.412
+   spare_band1_spine_0_flop               count_6            +2.216  +0.342
+   spare_band1_spine_6_flop               count_9            +0.525  +0.686
+   u_register_file.s_axi_rdata[0]         s_axi_rdata[0]     -0.700  +0.917
+   u_register_file.s_axi_rdata[1]         s_axi_rdata[1]     -0.076  +0.766
+   u_register_file.s_axi_rdata[2]         s_axi_rdata[2]     -0.131  +0.874
+   u_register_file.s_axi_rdata[3]         s_axi_rdata[3]     +0.248  +0.770
+   u_register_file.s_axi_rdata[4]         s_axi_rdata[4]     -0.629  +0.759
+   u_register_file.s_axi_rdata[5]         s_axi_rdata[5]     +0.415  +0.564
+   u_register_file.s_axi_rdata[6]         s_axi_rdata[6]     +0.769  +0.416
+   u_register_file.s_axi_rdata[7]         s_axi_rdata[7]     +0.967  +0.390
+   u_register_file.s_axi_rdata[8]         s_axi_rdata[8]     +0.475  +0.557
+   u_register_file.s_axi_rdata[9]         s_axi_rdata[9]     +0.833  +0.427
+   u_register_file.s_axi_rresp[1]         s_axi_rresp[1]     +6.738  +0.408
 
 Both revisions
 --------------
