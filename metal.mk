@@ -189,10 +189,10 @@ $(eval $(call metal_checks,eco))
 
 # Hold a metal revision to its release 2.0 database with sign-off's frozen check alone
 .PHONY: metal-frozen-base metal-frozen-eco metal-design metal-design-check metal-drc-extra-base metal-drc-extra-eco
-metal-frozen-base: $(call metal_results,base)/6_final.gds
+metal-frozen-base: $(call metal_results,base)/6_final.gds $(METAL_NETLIST)
 	signoff run signoff/join_engine_metal.toml --only frozen --out $(SIGNOFF_OUT)/metal_frozen_base
 
-metal-frozen-eco: $(call metal_results,eco)/6_final.gds
+metal-frozen-eco: $(call metal_results,eco)/6_final.gds $(METAL_NETLIST)
 	signoff run signoff/join_engine_eco_metal.toml --only frozen --out $(SIGNOFF_OUT)/metal_frozen_eco
 
 # Write the metal revisions' design description from design.json (committed, made by this rule)
