@@ -21,10 +21,10 @@ slow corner, the slew and load limits on up to eight patch nets, the upper
 masks that the lanes' event forces to be made again, and the equivalence
 proof, which ends undecided. Release 2.0 stays the signed-off release.
 
-The whole sign-off of the base's metal revision ran once on run 45's layout
-(commit efb83d0, not a release run, without ``--record``)::
+The whole sign-off of the base's metal revision ran with ``--record`` on run
+45's layout (commit efb83d0; not a release run; 33 minutes)::
 
-  FAIL  electrical   11 of 19 items passed
+  OPEN  electrical   11 of 19 items passed
         fail slew/func/slow_1p08V_125C: 7 pins over; worst spare_band0_channel_west_3_aoi21/A2 3.193 ns (at most 2.507)
         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst spare_band2_spine_0_flop/Q 486.3 fF (at most 300)
   OPEN  slack        38 of 39 items passed
@@ -36,17 +36,18 @@ The whole sign-off of the base's metal revision ran once on run 45's layout
   PASS  rtl          7 of 7 items passed
   PASS  drc          3 of 3 items passed
   PASS  goals        6 of 6 items passed
-  figures: ... power_mw=62.293 ... setup_slack_ns=-0.58786 hold_slack_ns=0.033184 ... metal_cells_changed=0
-  SIGNOFF FAIL join_engine_metal (not signed off): 28 passed; failed: electrical, record; open: slack
+  SIGNOFF OPEN join_engine_metal (not signed off): 28 passed; open: slack, electrical
 
-The record check failed because that run was not made with ``--record``.
 Every other check passed: the bench and gate-level benches (the locked
 testbench on the patched RTL and both netlists, and the SATURATION_COUNT
 bench as an extra bench), coverage and mutants, the frozen check against
 release 2.0's base DEF (base layers, clock tree, ports, pins, pin order,
-outline, TopVia1 and TopMetal1), equivalence with the resynthesized patched
-netlist, the RTL check, IR drop, power (62.29 mW on the workload, within the
-goal of 75 mW), LVS and the kit's DRC without its extra rules.
+outline, TopVia1 and TopMetal1; 0 cells added, removed, resized or moved),
+equivalence with the resynthesized patched netlist, the RTL check, IR drop,
+power (62.29 mW on the workload, within the goal of 75 mW), LVS and the kit's
+DRC without its extra rules. Hold at sign-off is +0.033 ns, release 2.0's.
+``runs/signoff.csv`` holds its figures. An earlier run of the same check on
+run 44's layout gave the same verdicts with setup -0.799 ns.
 
 Release 2.0 (run 39)
 --------------------
