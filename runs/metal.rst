@@ -255,6 +255,12 @@ differs, because the metal revision's database is read back from its DEF.
 What was not run
 ----------------
 
-The whole sign-off of both metal revisions ran after run 45 (run records in
-section Sign-off below, where they are given). The kit's extra DRC rules ran
-apart (section Extra DRC rules). No release run of release 2.1 was made.
+The base's metal revision ran its whole sign-off with ``--record`` (release
+record, section Release 2.1: SIGNOFF OPEN, 28 checks passed, slack and
+electrical open). The ECO revision's metal revision did not: its one start
+was stopped to rebuild both layouts from an empty folder, and a later start
+of its slack, electrical and frozen checks was stopped for memory while the
+kit's extra DRC rules ran on both GDS. Its figures here are the flow's, the
+project's checks (changed nets, masks, spares, the count bench, scan shift
+and reset check on its netlist) and its hand-off views. No release run of
+release 2.1 was made.
