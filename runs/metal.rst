@@ -252,6 +252,56 @@ revision, compared sorted line by line with the views that ``make handoff``
 built from release 2.0's databases; only the order of the two supply pins
 differs, because the metal revision's database is read back from its DEF.
 
+Extra DRC rules
+---------------
+
+The kit's extra DRC rules ran on both metal revisions' GDS of run 45 with
+``make metal-drc-extra-base`` and ``-eco`` (``signoff run
+signoff/join_engine_metal_drc.toml -D revision=... --only drc``, outside CI
+and ``make signoff``), both at once, from 05:35 on this machine, with the
+kit's regular rules beside them. The sign-off cuts the extra rules into six
+decks that run on one core each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Rules
+     - Base, markers and minutes
+     - ECO revision, markers and minutes
+   * - extra1
+     - LU.a
+     - 0 in 14.3
+     - 0 in 14.8
+   * - extra2
+     - LU.d
+     - 0 in 30.5
+     - 0 in 31.8
+   * - extra3
+     - LU.d1
+     - 0 in 29.7
+     - 0 in 30.4
+   * - extra4
+     - LU.c, LU.c1
+     - 0 in 42.8
+     - 0 in 47.9
+   * - extra5
+     - M1.c to M5.d, the metal fill rules, V1.b1 to V4.c1, TopMetal fill
+       and the slot rules (89 rules)
+     - 0 in 19.9
+     - 0 in 21.1
+
+Both runs ended ``PASS  drc  3 of 3 items passed`` with no marker, after
+6,130 s (base) and 6,406 s (ECO revision) of wall time, the two side by side
+on this 15-core machine. Density was not checked, and the SRAM macros are
+black boxes, as in every sign-off of this block. No marker needs mending.
+   * - extra0
+     - the 179 front-end rules (NWell, PWellBlock, NBuLay, Activ and its
+       fill, ThickGateOx, GatPoly and its fill, pSD, nSD block, salicide,
+       contacts, bipolar devices and more)
+     - 0 in 92.1
+     - 0 in 96.3
+
 What was not run
 ----------------
 
