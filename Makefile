@@ -327,8 +327,7 @@ feed-points: $(FINAL_GDS)
 	python3 scripts/feed_points.py $(FINAL_DEF) signoff/feed_points.toml
 
 # Rebuild both revisions and both metal revisions to GDS, then run the whole sign-off of each and the
-# project's own checks; the metal revisions' equivalence proof (make metal-equivalence) and the kit's
-# extra DRC rules (make metal-drc-extra-base, -eco) run apart
+# project's own checks; the kit's extra DRC rules (make metal-drc-extra-base, -eco) run apart
 signoff: feed-points
 	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/whole
 	$(MAKE) floorplan-check slack-check gate-checks idle-power
@@ -342,7 +341,8 @@ signoff: feed-points
 	$(SIGNOFF_ECO_METAL) --record --out $(SIGNOFF_OUT)/eco_metal
 	$(MAKE) metal-checks-base metal-checks-eco metal-paths-base metal-paths-eco metal-gate-checks-base \
 	  metal-gate-checks-eco count-bench count-bench-fault metal-compare metal-compare-fault \
-	  route-diff-fault gds-layers-fault spare-use-fault handoff-metal-base handoff-metal-eco
+	  route-diff-fault gds-layers-fault spare-use-fault handoff-metal-base handoff-metal-eco \
+	  metal-equivalence metal-equivalence-fault
 
 # Measure the base layout's power on the idle bench alone
 idle-power: idle-design-check $(FINAL_GDS)

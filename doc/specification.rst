@@ -1995,6 +1995,17 @@ multiplexer is needed:
 ``read_error`` is bit 1 of the response (SLVERR), which is set for this word
 in release 2.0 and cleared now.
 
+The patched RTL is proved equal to release 2.0's on every output, in
+functional mode from a reset, with word 0x011 mapped to the unmapped word
+0x012 in both (``make metal-equivalence``). The proof has two parts. The
+first takes the whole patched design with release 2.0's register file, given
+the count's input and leaving it unread, and covers the lanes, the count and
+the wiring. The second takes the patched register file alone against release
+2.0's, with any count at its input. A single proof over the whole patched
+design ends without an answer, because the checker does not find that the
+read word register, which no reset sets and which takes the address at every
+AXI clock edge, never holds 0x011 after its first edge.
+
 Logic in spare cells
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -2125,14 +2136,16 @@ and in the west channels and west strips of bands 0 and 1 (the read
 override, 100 to 1,000 um from the read data registers). 1,270 of 1,463
 spares are left, every region and type at a third or more. No cell is added,
 removed, moved or resized, no clock net is rerouted, the router's DRC,
-antennas and opens are clean, and 350 nets are routed again, 14 of them
-neighbours that the router moved below Metal5.
+antennas and opens are clean, and 350 nets are routed again on the base
+(353 on the ECO revision), 14 of them neighbours that the router moved below
+Metal5.
 
-Every path of the count, the records and the clear meets (count bits from
-+0.155 ns, the rest from +2.374 ns), and hold meets (+0.022 ns on the base,
-+0.021 ns on the ECO revision, both release 2.0's own worst paths). Four
-read data bits miss at the slow corner: -0.588 ns on the base by sign-off
-(-0.587 ns by the flow) and -0.700 ns on the ECO revision by the flow,
+By the flow's timer every path of the count, the records and the clear meets
+(count bits from +0.155 ns, the rest from +2.374 ns). Sign-off finds one
+count bit of the ECO revision 0.073 ns short on its two-cycle path. Hold
+meets (+0.022 ns on the base, +0.021 ns on the ECO revision, both release
+2.0's own worst paths). Four read data bits miss at the slow corner: -0.588
+ns on the base and -0.701 ns on the ECO revision by sign-off,
 because the released next state of those bits reached its register with
 about 0.7 ns to spare and now passes an or-gate 200 to 1,000 um away. Seven
 patch nets exceed the slew limit of 2.507 ns and one count bit's output the
