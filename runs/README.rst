@@ -481,6 +481,16 @@ default.
      - 0
      - 0
      - 0 cells changed; 193 spares, Metal1 to Metal5 and Via1 to Via4
+   * - 46
+     - 89db2e1
+     - Whole sign-off of the ECO revision's metal revision on run 45's
+       layout (SIGNOFF OPEN, 29 passed)
+     - -0.701 (sign-off)
+     - -1.612 (sign-off)
+     - +0.033 (sign-off, fast)
+     - 0
+     - 0
+     - 0 cells changed, 353 nets rerouted by sign-off's count
 
 Run 7 is a trial of the outline. From run 8 on, the committed floorplan is
 the freeze outline, and setup and hold are given after extraction: the flow's
@@ -497,7 +507,7 @@ run by the whole sign-off.
    * - first_synthesis.rst
      - 1, 2, 3
    * - metal.rst
-     - 40 to 45, the metal revisions of release 2.1
+     - 40 to 46, the metal revisions of release 2.1
    * - first_placement.rst
      - 4, 5, 6, 7
    * - first_full_pass.rst

@@ -217,7 +217,7 @@ Both revisions
      - 1,270 of 1,463
    * - Nets routed again
      - 350 (the patch's, and the neighbours moved below Metal5)
-     - 350
+     - 353
    * - Clock nets changed
      - 0 of 4,341
      - 0 of 4,341
@@ -302,15 +302,21 @@ black boxes, as in every sign-off of this block. No marker needs mending.
      - 0 in 92.1
      - 0 in 96.3
 
+Sign-off
+--------
+
+Both metal revisions ran their whole sign-off with ``--record`` on run 45's
+layouts (release record, section Release 2.1): the base's on run 45
+(SIGNOFF OPEN, 28 checks passed) and the ECO revision's as run 46 (commit
+89db2e1, SIGNOFF OPEN, 29 checks passed with its planted fault). Both leave
+slack and electrical open, as ``signoff/pending`` lists. On the ECO
+revision sign-off finds a fifth setup miss that the flow's timer had met:
+count flop ``spare_band1_spine_3_flop`` at -0.073 ns on its two-cycle path,
+which runs through 16 spare gates of the adder in the spine groups of three
+bands. Sign-off counts 353 nets rerouted on the ECO revision, as the net
+list of ``make metal-checks-eco`` does (350 on the base).
+
 What was not run
 ----------------
 
-The base's metal revision ran its whole sign-off with ``--record`` (release
-record, section Release 2.1: SIGNOFF OPEN, 28 checks passed, slack and
-electrical open). The ECO revision's metal revision did not: its one start
-was stopped to rebuild both layouts from an empty folder, and a later start
-of its slack, electrical and frozen checks was stopped for memory while the
-kit's extra DRC rules ran on both GDS. Its figures here are the flow's, the
-project's checks (changed nets, masks, spares, the count bench, scan shift
-and reset check on its netlist) and its hand-off views. No release run of
-release 2.1 was made.
+No release run of release 2.1 was made at commit 89db2e1.

@@ -17,9 +17,9 @@ Release 2.1 is the metal revision of both release 2.0 layouts (run record
 Metal revision). ``make signoff`` now rebuilds and signs off release 2.0's
 two revisions and then both metal revisions, but no release run of it was
 made, because the metal revisions still miss: four read data paths at the
-slow corner, the slew and load limits on up to eight patch nets, the upper
-masks that the lanes' event forces to be made again, and the equivalence
-proof, which ends undecided. Release 2.0 stays the signed-off release.
+slow corner, the slew and load limits on up to eight patch nets, and the
+upper masks that the lanes' event forces to be made again. Release 2.0 stays
+the signed-off release.
 
 The whole sign-off of the base's metal revision ran with ``--record`` on run
 45's layout (commit efb83d0; not a release run; 33 minutes)::
@@ -48,6 +48,32 @@ power (62.29 mW on the workload, within the goal of 75 mW), LVS and the kit's
 DRC without its extra rules. Hold at sign-off is +0.033 ns, release 2.0's.
 ``runs/signoff.csv`` holds its figures. An earlier run of the same check on
 run 44's layout gave the same verdicts with setup -0.799 ns.
+
+The whole sign-off of the ECO revision's metal revision ran with
+``--record`` on the same layout (run 46, commit 89db2e1; not a release run;
+31 minutes, with CI running beside it)::
+
+  OPEN  electrical   11 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 7 pins over; worst spare_band0_channel_west_3_aoi21/A2 3.166 ns (at most 2.507)
+        fail capacitance/func/slow_1p08V_125C: 1 pins over; worst spare_band2_spine_0_flop/Q 487.5 fF (at most 300)
+  OPEN  slack        38 of 39 items passed
+        fail setup/func/slow_1p08V_125C: -0.70061 ns (at least 0), u_core_reset.stage[1]$_DFF_P_/Q to
+        u_register_file.s_axi_rdata[0]$_DFFE_PP0P_/D; 5 of 34877 endpoints miss, by 1.612 ns in all
+  PASS  frozen       8 of 8 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  faults       1 of 1 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  goals        7 of 7 items passed
+  SIGNOFF OPEN join_engine_eco_metal (not signed off): 29 passed; open: slack, electrical
+
+The five endpoints are ``s_axi_rdata[0]`` (-0.701 ns), ``[4]`` (-0.631),
+``[2]`` (-0.132), ``[1]`` (-0.076) and one count flop
+(``spare_band1_spine_3_flop``, -0.073 ns on its two-cycle path through 16
+spare gates of the adder in three bands' spine groups, which the flow's
+timer had met). Power is 62.26 mW on the workload. Every other check
+passed, as on the base's metal revision, and its planted fault was caught.
 
 Release 2.0 (run 39)
 --------------------
