@@ -226,7 +226,7 @@ equivalence: $(FINAL_GDS)
 # Continuous integration: the functional checks, the flow at full size through routing, and the
 # checks on its result
 ci: model-check function gds early floorplan-check floorplan-check-fault slack-check equivalence gate-checks \
-  metal-design-check count-cases-check count-bench metal-base metal-checks-base metal-frozen-base \
+  metal-design-check metal-idle-design-check count-cases-check count-bench metal-base metal-checks-base metal-frozen-base \
   route-diff-fault gds-layers-fault spare-use-fault \
   spare-list spare-list-fault
 	@echo "ci: PASS"
@@ -342,7 +342,7 @@ signoff: feed-points
 	$(MAKE) metal-checks-base metal-checks-eco metal-paths-base metal-paths-eco metal-gate-checks-base \
 	  metal-gate-checks-eco count-bench count-bench-fault metal-compare metal-compare-fault \
 	  route-diff-fault gds-layers-fault spare-use-fault handoff-metal-base handoff-metal-eco \
-	  metal-equivalence metal-equivalence-fault
+	  metal-equivalence metal-equivalence-fault metal-idle-power-base metal-idle-power-eco
 
 # Measure the base layout's power on the idle bench alone
 idle-power: idle-design-check $(FINAL_GDS)

@@ -202,6 +202,22 @@ metal-design:
 metal-design-check:
 	python3 scripts/metal_design.py --check design.json tests/metal_design.json
 
+# Write the metal revisions' idle bench description from theirs (committed, made by this rule)
+.PHONY: metal-idle-design metal-idle-design-check metal-idle-power-base metal-idle-power-eco
+metal-idle-design:
+	python3 scripts/idle_design.py tests/metal_design.json tests/metal_idle_design.json
+
+metal-idle-design-check:
+	python3 scripts/idle_design.py --check tests/metal_design.json tests/metal_idle_design.json
+
+# Measure a metal revision's idle power on the idle bench
+metal-idle-power-base: metal-idle-design-check $(call metal_results,base)/6_final.gds $(METAL_NETLIST)
+	signoff run signoff/join_engine_metal_idle.toml -D revision=base --only power --out $(SIGNOFF_OUT)/metal_idle_base
+
+metal-idle-power-eco: metal-idle-design-check $(call metal_results,eco)/6_final.gds $(METAL_NETLIST)
+	signoff run signoff/join_engine_metal_idle.toml -D revision=eco -D func_sdc=eco/func.sdc --only power \
+	  --out $(SIGNOFF_OUT)/metal_idle_eco
+
 # Run the kit's extra DRC rules on a metal revision's GDS, outside make signoff
 metal-drc-extra-base: $(call metal_results,base)/6_final.gds
 	signoff run signoff/join_engine_metal_drc.toml -D revision=base --only drc --out $(SIGNOFF_OUT)/metal_drc_extra_base
