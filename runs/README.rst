@@ -491,6 +491,16 @@ default.
      - 0
      - 0
      - 0 cells changed, 353 nets rerouted by sign-off's count
+   * - 47
+     - 6a583c3
+     - Release run of release 2.1: release 2.0's revisions SIGNOFF PASS,
+       both metal revisions SIGNOFF OPEN (slack, electrical)
+     - base +0.051, ECO +0.054; metal -0.588, -0.701 (sign-off)
+     - metal -1.457, -1.612 (sign-off)
+     - +0.033 (sign-off, fast, all four)
+     - 0
+     - 0
+     - DEFs byte for byte those of runs 39 and 45
 
 Run 7 is a trial of the outline. From run 8 on, the committed floorplan is
 the freeze outline, and setup and hold are given after extraction: the flow's
@@ -507,7 +517,7 @@ run by the whole sign-off.
    * - first_synthesis.rst
      - 1, 2, 3
    * - metal.rst
-     - 40 to 46, the metal revisions of release 2.1
+     - 40 to 46, the metal revisions of release 2.1 (run 47 in release.rst)
    * - first_placement.rst
      - 4, 5, 6, 7
    * - first_full_pass.rst

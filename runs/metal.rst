@@ -316,7 +316,9 @@ which runs through 16 spare gates of the adder in the spine groups of three
 bands. Sign-off counts 353 nets rerouted on the ECO revision, as the net
 list of ``make metal-checks-eco`` does (350 on the base).
 
-What was not run
-----------------
+Release run
+-----------
 
-No release run of release 2.1 was made at commit 89db2e1.
+Run 47, the release run of commit 6a583c3, rebuilt both metal revisions
+byte for byte and gave the same verdicts and figures (release record,
+section Release 2.1). The kit's extra DRC rules were not rerun on its GDS.

@@ -10,70 +10,155 @@ builds and reads back the hand-off views of both revisions. Both sign-offs
 record their figures in ``runs/signoff.csv``. A release is named by the
 commit that its run was made from.
 
-Release 2.1 (not made)
-----------------------
+Release 2.1 (run 47, not signed off)
+------------------------------------
 
-Release 2.1 is the metal revision of both release 2.0 layouts (run record
-Metal revision). ``make signoff`` now rebuilds and signs off release 2.0's
-two revisions and then both metal revisions, but no release run of it was
-made, because the metal revisions still miss: four read data paths at the
-slow corner, the slew and load limits on up to eight patch nets, and the
-upper masks that the lanes' event forces to be made again. Release 2.0 stays
-the signed-off release.
+Run 47 is ``make signoff`` from a clean checkout of commit 6a583c3 into an
+empty build folder linked outside the checkout, with the locked limits beside
+it, on this 15-core machine. It took 3 hours 59 minutes and ended with exit
+0. It rebuilt and signed off release 2.0's two revisions and then built and
+signed off both metal revisions (run record Metal revision). The final DEFs
+are byte for byte those of release 2.0 (base 46e2fa8f..., ECO
+efc986f5...) and of run 45's metal revisions (base 0469e139..., ECO
+850de2fe...).
 
-The whole sign-off of the base's metal revision ran with ``--record`` on run
-45's layout (commit efb83d0; not a release run; 33 minutes)::
+.. list-table:: Verdicts of run 47
+   :header-rows: 1
 
-  OPEN  electrical   11 of 19 items passed
-        fail slew/func/slow_1p08V_125C: 7 pins over; worst spare_band0_channel_west_3_aoi21/A2 3.193 ns (at most 2.507)
-        fail capacitance/func/slow_1p08V_125C: 1 pins over; worst spare_band2_spine_0_flop/Q 486.3 fF (at most 300)
-  OPEN  slack        38 of 39 items passed
-        fail setup/func/slow_1p08V_125C: -0.58786 ns (at least 0), u_core_reset.stage[1]$_DFF_P_/Q to
-        u_register_file.s_axi_rdata[0]$_DFFE_PP0P_/D; 4 of 34877 endpoints miss, by 1.457 ns in all
-  PASS  frozen       8 of 8 items passed
-  PASS  equiv        6 of 6 items passed
-  PASS  lvs          10 of 10 items passed
-  PASS  rtl          7 of 7 items passed
-  PASS  drc          3 of 3 items passed
-  PASS  goals        6 of 6 items passed
-  SIGNOFF OPEN join_engine_metal (not signed off): 28 passed; open: slack, electrical
+   * - Configuration
+     - Verdict
+   * - ``join_engine``
+     - SIGNOFF PASS, 29 passed
+   * - ``join_engine_eco``
+     - SIGNOFF PASS, 31 passed (planted fault caught)
+   * - ``join_engine_metal``
+     - SIGNOFF OPEN, 28 passed; open: slack, electrical
+   * - ``join_engine_eco_metal``
+     - SIGNOFF OPEN, 29 passed (planted fault caught); open: slack,
+       electrical
 
-Every other check passed: the bench and gate-level benches (the locked
-testbench on the patched RTL and both netlists, and the SATURATION_COUNT
-bench as an extra bench), coverage and mutants, the frozen check against
-release 2.0's base DEF (base layers, clock tree, ports, pins, pin order,
-outline, TopVia1 and TopMetal1; 0 cells added, removed, resized or moved),
-equivalence with the resynthesized patched netlist, the RTL check, IR drop,
-power (62.29 mW on the workload, within the goal of 75 mW), LVS and the kit's
-DRC without its extra rules. Hold at sign-off is +0.033 ns, release 2.0's.
-``runs/signoff.csv`` holds its figures. An earlier run of the same check on
-run 44's layout gave the same verdicts with setup -0.799 ns.
+Release 2.1 is therefore not signed off, and release 2.0 stays the
+signed-off release. The open items are those of ``signoff/pending``::
 
-The whole sign-off of the ECO revision's metal revision ran with
-``--record`` on the same layout (run 46, commit 89db2e1; not a release run;
-31 minutes, with CI running beside it)::
+  fail setup/func/slow_1p08V_125C: -0.58786 ns (at least 0), u_core_reset.stage[1]$_DFF_P_/Q to
+  u_register_file.s_axi_rdata[0]$_DFFE_PP0P_/D; 4 of 34877 endpoints miss, by 1.457 ns in all       (base)
+  fail setup/func/slow_1p08V_125C: -0.70061 ns (at least 0), ...; 5 of 34877 endpoints miss,
+  by 1.612 ns in all                                                                               (ECO)
+  fail slew/func/slow_1p08V_125C: 7 pins over; worst spare_band0_channel_west_3_aoi21/A2 3.193 ns  (base; ECO 3.166)
+  fail capacitance/func/slow_1p08V_125C: 1 pins over; worst spare_band2_spine_0_flop/Q 486.3 fF    (base; ECO 487.5)
 
-  OPEN  electrical   11 of 19 items passed
-        fail slew/func/slow_1p08V_125C: 7 pins over; worst spare_band0_channel_west_3_aoi21/A2 3.166 ns (at most 2.507)
-        fail capacitance/func/slow_1p08V_125C: 1 pins over; worst spare_band2_spine_0_flop/Q 487.5 fF (at most 300)
-  OPEN  slack        38 of 39 items passed
-        fail setup/func/slow_1p08V_125C: -0.70061 ns (at least 0), u_core_reset.stage[1]$_DFF_P_/Q to
-        u_register_file.s_axi_rdata[0]$_DFFE_PP0P_/D; 5 of 34877 endpoints miss, by 1.612 ns in all
-  PASS  frozen       8 of 8 items passed
-  PASS  equiv        6 of 6 items passed
-  PASS  faults       1 of 1 items passed
-  PASS  lvs          10 of 10 items passed
-  PASS  drc          3 of 3 items passed
-  PASS  rtl          7 of 7 items passed
-  PASS  goals        7 of 7 items passed
-  SIGNOFF OPEN join_engine_eco_metal (not signed off): 29 passed; open: slack, electrical
+The ECO revision's fifth setup endpoint is a count flop's two-cycle path
+(-0.073 ns). Every other check passed on both metal revisions: frozen (8 of
+8: 0 cells added, removed, resized or moved; base layers, clock tree, ports,
+pins, pin order, outline, TopVia1 and TopMetal1 kept), equivalence with the
+resynthesized patched netlist, the RTL check, bench and gate-level benches
+with the SATURATION_COUNT bench as an extra bench, coverage, mutants, IR
+drop, power, LVS, DRC without the extra rules, and goals.
 
-The five endpoints are ``s_axi_rdata[0]`` (-0.701 ns), ``[4]`` (-0.631),
-``[2]`` (-0.132), ``[1]`` (-0.076) and one count flop
-(``spare_band1_spine_3_flop``, -0.073 ns on its two-cycle path through 16
-spare gates of the adder in three bands' spine groups, which the flow's
-timer had met). Power is 62.26 mW on the workload. Every other check
-passed, as on the base's metal revision, and its planted fault was caught.
+The project's checks all passed in the same run: on release 2.0 the layout,
+slack, scan shift and reset checks, the ECO's checks, equivalence,
+clock-tree comparison and hand-off views, each with its fault run; on both
+metal revisions the changed-net and mask lists, the spare check, the new
+paths' slack, the count bench, scan shift and reset check on each final
+netlist, the count bench on the patched RTL with its fault run, the
+comparison bench with its fault run, the fault runs of the net, mask and
+spare checks, the hand-off views, and the two-part equivalence proof of the
+patched RTL against release 2.0 with its fault runs.
+
+.. list-table:: Metal revisions of run 47
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO revision
+   * - Cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Nets rerouted (sign-off)
+     - 350
+     - 353
+   * - Clock nets changed
+     - 0 of 4,341
+     - 0 of 4,341
+   * - Masks made again
+     - Metal1 to Metal5, Via1 to Via4
+     - Metal1 to Metal5, Via1 to Via4
+   * - Spares used, left
+     - 193 in 48 groups, 1,270 of 1,463 left
+     - the same
+   * - Workload power (typical)
+     - 62.29 mW
+     - 62.26 mW
+   * - Idle power
+     - 15.10 mW
+     - 15.09 mW
+   * - Static IR drop
+     - 0.181%
+     - 0.183%
+   * - Kit's extra DRC rules (run 45's GDS, from the same DEF)
+     - PASS, 0 markers, 6,130 s
+     - PASS, 0 markers, 6,406 s
+
+Release 2.0's idle power in run 47 is 14.90 mW (base). The metal revisions'
+idle power was measured apart on run 45's layouts, the same DEFs, with
+``make metal-idle-power-base`` and ``-eco`` (commit 65731c7), which run 47's
+commit did not yet hold. Each new path's slack is in the run record Metal
+revision (``make metal-paths-base``, ``-eco``).
+
+.. list-table:: Base metal revision, worst paths of each mode and corner (sign-off, ns)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, slow
+     - -0.588, ``u_core_reset.stage[1]$_DFF_P_/Q`` to ``u_register_file.s_axi_rdata[0]$_DFFE_PP0P_/D``
+     - +0.128, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_/Q`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+   * - func, typical
+     - +0.424, ``s_axi_phase`` to ``axi_phase_q$_DFF_P_/D``
+     - +0.069, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_/Q`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+   * - func, fast
+     - +0.642, ``s_axi_phase`` to ``axi_phase_q$_DFF_P_/D``
+     - +0.033, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_/Q`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+   * - shift, slow
+     - +13.405, ``rst_n`` to ``u_register_file.s_axi_rdata[0]$_DFFE_PP0P_/D``
+     - +0.128, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_/Q`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+   * - shift, typical
+     - +16.098, ``rst_n`` to ``u_register_file.s_axi_rdata[0]$_DFFE_PP0P_/D``
+     - +0.069, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_/Q`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+   * - shift, fast
+     - +17.572, ``rst_n`` to ``u_register_file.s_axi_rdata[0]$_DFFE_PP0P_/D``
+     - +0.033, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_/Q`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+
+.. list-table:: ECO metal revision, worst paths of each mode and corner (sign-off, ns)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, slow
+     - -0.701, ``u_core_reset.stage[1]$_DFF_P_/Q`` to ``u_register_file.s_axi_rdata[0]$_DFFE_PP0P_/D``
+     - +0.128, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_/Q`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+   * - func, typical
+     - +0.426, ``s_axi_phase`` to ``axi_phase_q$_DFF_P_/D``
+     - +0.069, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_/Q`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+   * - func, fast
+     - +0.643, ``s_axi_phase`` to ``axi_phase_q$_DFF_P_/D``
+     - +0.033, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_/Q`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+   * - shift, slow
+     - +13.295, ``rst_n`` to ``u_register_file.s_axi_rdata[0]$_DFFE_PP0P_/D``
+     - +0.128, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_/Q`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+   * - shift, typical
+     - +16.035, ``rst_n`` to ``u_register_file.s_axi_rdata[0]$_DFFE_PP0P_/D``
+     - +0.069, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_/Q`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+   * - shift, fast
+     - +17.534, ``rst_n`` to ``u_register_file.s_axi_rdata[0]$_DFFE_PP0P_/D``
+     - +0.033, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_/Q`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+
+Release 2.0's revisions gave the figures of run 39 again (setup +0.051 and
++0.054 ns, hold +0.033 ns, 62.08 and 62.04 mW, 613 cells added and moved by
+the ECO). Their shift-mode setup reads +14.938 ns (base) and +15.357 ns
+(ECO) against run 39's +14.344 ns on the same DEF; the cause was not traced.
 
 Release 2.0 (run 39)
 --------------------
