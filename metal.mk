@@ -68,8 +68,7 @@ metal-patch: $(METAL_DERIVE)/cone_mapped.v
 
 $(METAL_DERIVE)/design.sha: $(METAL_FILES) FORCE
 	@mkdir -p $(METAL_DERIVE)
-	@$(STAMP) $@ $(shell cat $(METAL_FILES) 2>/dev/null) tools/patch_synth.tcl tools/metal.mk eco/metal/derive_patch.py \
-	  -- period=$(METAL_DESIGN_PERIOD) cone=$(METAL_CONE_PERIOD)
+	@$(STAMP) $@ $(shell cat $(METAL_FILES) 2>/dev/null) tools/patch_synth.tcl tools/metal.mk -- period=$(METAL_DESIGN_PERIOD)
 
 # Map the patched design onto the spare types with the patch's modules kept apart
 $(METAL_DERIVE)/design.v: $(METAL_DERIVE)/design.sha
@@ -78,10 +77,19 @@ $(METAL_DERIVE)/design.v: $(METAL_DERIVE)/design.sha
 	  || { tail -20 $(METAL_DERIVE)/design.log; rm -f $@; exit 1; }
 
 # Take the fan-in of the new and changed registers down to registers, ports and released next states
-$(METAL_DERIVE)/cone.sv: $(METAL_DERIVE)/design.v
-	PYTHONHASHSEED=0 python3 eco/metal/derive_patch.py $< --patch-modules saturation_count saturation_read \
-	  --reset-like u_sequencer.update_start $(METAL_LEFS) --output $(METAL_DERIVE)/patch.json \
-	  --cone $@ --cone-period $(METAL_CONE_PERIOD) --cone-multicycle '(count_[0-9]+|pending_[0-9]+|count_clear).*:count_[0-9]+.*' --cone-late 'take.*=0.5'
+# METAL_SCAN_SET, a regular expression of read data registers, sets them through their scan multiplexers
+# instead, as run 48 of the metal run record tried. The release leaves it empty.
+METAL_SCAN_SET ?=
+METAL_DERIVE_OPTIONS := --patch-modules saturation_count saturation_read --reset-like u_sequencer.update_start \
+  --cone-period $(METAL_CONE_PERIOD) --cone-multicycle '(count_[0-9]+|pending_[0-9]+|count_clear).*:count_[0-9]+.*' \
+  --cone-late 'take.*=0.5' $(if $(METAL_SCAN_SET),--scan-set '$(METAL_SCAN_SET)')
+
+$(METAL_DERIVE)/cone.sha: $(METAL_DERIVE)/design.v FORCE
+	@$(STAMP) $@ $< eco/metal/derive_patch.py -- $(METAL_DERIVE_OPTIONS)
+
+$(METAL_DERIVE)/cone.sv: $(METAL_DERIVE)/cone.sha
+	PYTHONHASHSEED=0 python3 eco/metal/derive_patch.py $(METAL_DERIVE)/design.v $(METAL_DERIVE_OPTIONS) $(METAL_LEFS) \
+	  --output $(METAL_DERIVE)/patch.json --cone $@
 
 # Map that logic again alone, for speed
 $(METAL_DERIVE)/cone_mapped.v: $(METAL_DERIVE)/cone.sv
@@ -123,7 +131,11 @@ $(METAL)/$(1)/start.ok: $(METAL_START_DB_$(1))
 
 # Take the spares nearest to the logic that each new cell joins, with a fixed hash seed, because the annealing
 # sums costs over sets of names, whose order follows the seed
-$(METAL)/$(1)/edits.txt: $(METAL_DERIVE)/cone_mapped.v $(METAL)/$(1)/start.ok eco/metal/assign_spares.py
+$(METAL)/$(1)/assign.sha: $(METAL_DERIVE)/cone_mapped.v $(METAL)/$(1)/start.ok FORCE
+	@$(STAMP) $$@ $(METAL_DERIVE)/cone_mapped.v $(METAL_DERIVE)/patch.json eco/metal/assign_spares.py eco/metal/derive_patch.py \
+	  -- $(METAL_PARTS)
+
+$(METAL)/$(1)/edits.txt: $(METAL)/$(1)/assign.sha
 	PYTHONHASHSEED=0 python3 eco/metal/assign_spares.py --cone $(METAL_DERIVE)/cone_mapped.v --patch $(METAL_DERIVE)/patch.json \
 	  --ports $(METAL_DERIVE)/cone.sv.ports.json --def $(METAL_START_DB_$(1):.odb=.def) $(METAL_LEFS) $(METAL_PARTS) \
 	  --edits $$@ --report $(METAL)/$(1)/spares.txt --multicycle 'count_[0-9]*,pending_*,count_clear*:count_[0-9]*=$(METAL)/$(1)/count.sdc'
@@ -235,6 +247,8 @@ $(METAL)/$(1)/checks/new_paths.txt: $(call metal_results,$(1))/metal_patch.odb e
 	$(METAL_ORFS) WORK_HOME=$(METAL)/$(1) ECO_SDC=$(METAL)/$(1)/func.sdc run RUN_SCRIPT=$(PROJECT_DIR)/eco/metal/new_paths.tcl \
 	  RUN_LOG_NAME_STEM=new_paths METAL_SPARES=$(METAL)/$(1)/spares.txt METAL_PATHS_REPORT=$$@ > /dev/null \
 	  || { tail -20 $(call metal_log,$(1),new_paths); exit 1; }
+	@grep -q '^# [0-9]* endpoints$$$$' $$@ || { tail -5 $(call metal_log,$(1),new_paths); rm -f $$@; \
+	  echo "metal-paths-$(1): FAIL, the report stops before its last endpoint"; exit 1; }
 	@cat $$@
 endef
 

@@ -38,6 +38,11 @@ foreach line $edits {
   if {$old ne "NULL"} {
     dict set touched [$old getName] 1
   }
+  # Key an existing net by the database's own name, which escapes brackets, so that it stands once
+  set target [$block findNet $net_name]
+  if {$target ne "NULL"} {
+    set net_name [$target getName]
+  }
   dict set touched $net_name 1
 }
 set marked {}

@@ -7,7 +7,8 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 eco::parasitics $::env(OBJECTS_DIR)/metal_load 0
 
-# List the endpoints: the data pins of the used spare flops and of the read data registers the override drives
+# List the endpoints: the data pins of the used spare flops and of the read data registers the override drives,
+# and the scan enables through which it sets the read data bits
 set ends {}
 set stream [open $::env(METAL_SPARES)]
 foreach line [split [read $stream] "\n"] {
@@ -20,7 +21,12 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {^u_register_file\.(s_axi_rdata\[[0-9]\]|s_axi_rresp\[1\])\$} $name all register]} {
-    lappend ends [list "[string map {[ \\[ ] \\]} $name]/D" $register]
+    set escaped [string map {[ \\[ ] \\]} $name]
+    lappend ends [list $escaped/D $register]
+    set enable [[$inst findITerm SCE] getNet]
+    if {[string match metal_* [$enable getName]]} {
+      lappend ends [list $escaped/SCE ${register}_enable]
+    }
   }
 }
 
@@ -34,5 +40,6 @@ foreach entry $ends {
   puts $report [format "%-44s %-24s %10.3f %10.3f  %s" $pin $register [get_property $setup slack] \
     [get_property $hold slack] [get_full_name [get_property $setup startpoint]]]
 }
+puts $report "# [llength $ends] endpoints"
 close $report
 puts "new_paths: wrote $::env(METAL_PATHS_REPORT) with [llength $ends] endpoints"

@@ -37,7 +37,13 @@ def main():
     parser.add_argument("--moved", help="write the neighbouring nets that the router moved, one a line")
     options = parser.parse_args()
 
-    wanted = [line.split()[0] for line in open(options.nets) if line.strip() and not line.startswith("#")]
+    # Take each name once, without the escapes that the database adds to brackets
+    wanted = []
+    for line in open(options.nets):
+        if line.strip() and not line.startswith("#"):
+            name = line.split()[0].replace("\\", "")
+            if name not in wanted:
+                wanted.append(name)
     patched = open(options.patched_def).read()
     routed = open(options.routed_def).read()
     start, end, patched_nets, order = net_statements(patched, options.patched_def)
