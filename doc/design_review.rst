@@ -26,10 +26,12 @@ reviewed the same way from the specification's section Metal revision and
 the interface's, before its patch was written, and gave cases 48 to 56. Its
 changed design (the count's taking cycle, the or-gate override, the spares
 kept and the remade upper masks) was reviewed the same way after the first
-layouts and gave cases 57 to 61. Any
-later change of the
-architecture gets the same review before it is built, and its cases are
-added here.
+layouts and gave cases 57 to 61. The read override through the read data
+registers' scan multiplexers and the new repeaters were reviewed the same
+way before their first layout and gave cases 62 to 68. The scan form was
+then built (run 48), missed its timing and was not kept. Any later change
+of the architecture gets the same review before it is built, and its cases
+are added here.
 
 .. list-table::
    :header-rows: 1
@@ -576,6 +578,54 @@ added here.
      - Low
      - The specification gives the drain's edges and the claim from them.
      - Count bench, read after UPDATING falls
+   * - 62
+     - The section Metal revision as built still gives the layouts of the
+       earlier override, its misses and its spares.
+     - Medium
+     - The section gives run 49's layouts and run 50's sign-off.
+     - Runs 49 and 50
+   * - 63
+     - Nothing proves the patched layouts against the patched RTL, so a scan
+       data gate left on a low tie would pass every stated check.
+     - Medium
+     - Sign-off's equivalence check proves each metal revision's final
+       netlist against the resynthesized patched RTL, register by register
+       with ``scan_en`` held at 0, and its RTL check against the RTL; the
+       specification says so. The count bench runs on both final netlists.
+     - Run 50 (equiv, rtl), ``make metal-gate-checks-base`` and ``-eco``
+   * - 64
+     - No cell or place is given for the scan data's constant 1, and each
+       group's tie-high cell already drives eight pins.
+     - Low
+     - Not adopted: the scan form was not kept.
+     - Run 48
+   * - 65
+     - Scan data gates up to 1 mm away add about 100 fF to a functional
+       flop's output, on paths that release 2.0 closed at +0.051 ns.
+     - Low
+     - Not adopted: the scan form was not kept.
+     - Run 48
+   * - 66
+     - The claim that the timer sees no path through the scan data needs
+       ``scan_en`` held at 0.
+     - Low
+     - The functional constraints hold ``scan_en`` and ``test_mode`` at 0
+       by case analysis. The claim left with the scan form.
+     - Sign-off's sdc and slack checks, run 50
+   * - 67
+     - Two repeater stages leave segments over 600 um on 2 mm nets, and a
+       net of eight loads under 600 um each can pass 300 fF.
+     - Low
+     - Each far load takes the stage nearest to it; the stage count stays
+       at two, and a net's total load is held by sign-off's load check.
+     - Sign-off's electrical check, run 50 (0 pins over on both)
+   * - 68
+     - The ten read data registers would leave their direct chain links, and
+       no shift run of the patched netlists is named.
+     - Low
+     - Not adopted: the scan form was not kept. The chains' shift runs on
+       both final netlists.
+     - ``make metal-gate-checks-base`` and ``-eco`` (8 chains each)
 
 The testbench runs (``+test=NAME``) are described with the testbench. Every
 check in the last column has run. The twelve testbench runs pass, and the

@@ -348,9 +348,9 @@ metal revisions' own layouts, whose read data paths miss at the slow corner
 
 Metal5 and Via4 are made again because the lanes' saturation events, which
 the change must read, run only on nets that reach Metal5. The change uses
-193 of the 1,463 spare gates and flops in 48 groups, mostly in the spine of
+209 of the 1,463 spare gates and flops in 56 groups, mostly in the spine of
 bands 0 to 2 and in the west channels and west strips of bands 0 to 2. Every
-region keeps at least a third of each spare type, and 1,270 spares are left:
+region keeps at least a third of each spare type, and 1,254 spares are left:
 all of band 3's, of the east channels and of the coefficient regions, and
 most of the rest. The west strip's groups of bands 0 and 1, beside the
 register file, have little left. ``make metal-checks-base`` (and ``-eco``)

@@ -2031,10 +2031,18 @@ count in the spine, and the last two gates of every read data bit within
 1 mm of the read data registers. Inside those bounds a seeded annealing takes
 for each cell a free spare of its type so that the squared lengths of the
 nets, weighted by the depth of the deepest path through them and charged the
-way round the macro rows, are least. A tap on an existing signal takes the
+way round the macro rows, are least. A path into the count counts half its
+gates, because it has two cycles, except a count bit's path from itself,
+which keeps one. A second annealing then trades wire for the endpoints'
+arrival times, which a load model of the spare cells at the slow corner
+estimates. A tap on an existing signal takes the
 net of that signal (or of its complement, through a spare inverter) nearest
-to the load with fewer than eight loads, and a new load farther than 600 um
-from its driver is fed through one or two spare buf_2. The script writes the
+to the load with fewer than eight loads. A new load farther than 600 um from
+its driver is fed through one or two spare buf_2, or, where no buffer is left
+within 250 um, through the two spare inverters of one group, and each such
+load takes the stage nearest to it. The distance is taken from the spare
+where a spare drives the net, because its weak output carries the whole new
+wire, and from the nearest pin of the net otherwise. The script writes the
 edits, the spares taken and the count's two-cycle constraints.
 
 A used flop keeps its clock leaf on the free ``clk``, its scan input and
@@ -2042,6 +2050,12 @@ enable and its place in its chain, so the chains keep their order and
 lengths. Its ``D`` moves from its tie to the patch's logic and its ``RESET_B``
 to the nearest leaf of the core reset's buffer tree that has room. A used
 gate's inputs move from the ties to the patch's nets.
+
+Sign-off's equivalence check proves each metal revision's final netlist
+equal to the resynthesized patched RTL, register by register with
+``scan_en`` held at 0, and its RTL check compares it with the patched RTL,
+so the mapping, the taps and the repeaters are checked as built and not only
+as derived.
 
 Timing
 ~~~~~~
@@ -2125,32 +2139,32 @@ registers.
 Metal revision as built
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 45 (commit efb83d0, run record Metal revision) built both metal
-revisions from release 2.0's databases. Both use the same 193 spares in 48
-groups: 20 flops (the ten count bits, the two records and their counted
-bits, the two pending updates, the clear, ``start_seen``, ``take`` and the
-records' copy of it) and 173 gates, about 30 of them repeaters. They stand in
-the spine of bands 0 to 2 (the count), in band 1's and band 2's west channels
-beside the lanes (the records, 130 to 450 um from lane control's registers),
-and in the west channels and west strips of bands 0 and 1 (the read
-override, 100 to 1,000 um from the read data registers). 1,270 of 1,463
-spares are left, every region and type at a third or more. No cell is added,
-removed, moved or resized, no clock net is rerouted, the router's DRC,
-antennas and opens are clean, and 350 nets are routed again on the base
-(353 on the ECO revision), 14 of them neighbours that the router moved below
-Metal5.
+Run 49 (run record Metal revision) built both metal revisions from release
+2.0's databases. Both use 209 spares in 56 groups: 20 flops (the ten count
+bits, the two records and their counted bits, the two pending updates, the
+clear, ``start_seen``, ``take`` and the records' copy of it) and 189 gates,
+48 of them repeaters. They stand in the spine of bands 0 to 2 (the count), in
+band 1's and band 2's west channels beside the lanes (the records and the
+core reset mask), and in the west strips and west channels of bands 0 and 1
+(the read override, 100 to 1,000 um from the read data registers). 1,254 of
+1,463 spares are left, every region and type at a third or more. No cell is
+added, removed, moved or resized, no clock net is rerouted, the router's
+DRC, antennas and opens are clean, and 388 nets are routed again on the base
+(386 on the ECO revision), 21 and 19 of them neighbours that the router moved
+below Metal5.
 
-By the flow's timer every path of the count, the records and the clear meets
-(count bits from +0.155 ns, the rest from +2.374 ns). Sign-off finds one
-count bit of the ECO revision 0.073 ns short on its two-cycle path. Hold
-meets (+0.022 ns on the base, +0.021 ns on the ECO revision, both release
-2.0's own worst paths). Four read data bits miss at the slow corner: -0.588
-ns on the base and -0.701 ns on the ECO revision by sign-off,
-because the released next state of those bits reached its register with
-about 0.7 ns to spare and now passes an or-gate 200 to 1,000 um away. Seven
-patch nets exceed the slew limit of 2.507 ns and one count bit's output the
-load limit of 300 fF, on nets of up to 2 mm between the count and the read
-override. These misses stand in the pending list.
+Release 2.0's read data registers meet with about 2.75 ns to spare. Their
+released next state now leaves its register for an or-gate up to 1 mm away
+and comes back, and the core reset mask reaches the same gates from stages
+that stand 1.4 mm east. Two read data bits miss at the slow corner:
+``s_axi_rdata[8]``, whose next state leaves release 2.0's nand3_1 through
+0.115 pF of wire, and ``s_axi_rdata[4]``, whose last gates stand 600 um north
+of its register. Sign-off reads -0.154 ns on the base and -0.178 ns on
+the ECO revision (run 50), and on the base also ``start_seen``, 0.001 ns
+short of its one-cycle path from ``take``. Every other path of the patch
+meets, the count bits' from +0.003 ns, and hold meets with release 2.0's own
+worst paths (+0.033 ns by sign-off). The slew, load and fanout limits are
+met. The misses stand in the pending list.
 
 Status
 ------

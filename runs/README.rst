@@ -501,6 +501,34 @@ default.
      - 0
      - 0
      - DEFs byte for byte those of runs 39 and 45
+   * - 48
+     - working tree of 2e76c68
+     - Base metal revision with the read data bits set through their scan
+       multiplexers (``METAL_SCAN_SET``), through routing
+     - -5.253, then -3.439
+     - -34.736, then -26.186
+     - +0.021
+     - 0
+     - 0
+     - 0 cells changed; 225 spares
+   * - 49
+     - 2e76c68
+     - Both metal revisions, placed by each path's budget, through routing
+     - base -0.149, ECO -0.173
+     - base -0.265, ECO -0.301
+     - base +0.021, ECO +0.021
+     - 0
+     - 0
+     - 0 cells changed; 209 spares, 388 and 386 nets routed again
+   * - 50
+     - 2e76c68
+     - Whole sign-off of both metal revisions on run 49's layouts
+     - base -0.154, ECO -0.178 (sign-off)
+     - base -0.269, ECO -0.305 (sign-off)
+     - +0.033 (sign-off, fast, both)
+     - 0
+     - 0
+     - 0 cells changed, 388 and 386 nets rerouted by sign-off's count
 
 Run 7 is a trial of the outline. From run 8 on, the committed floorplan is
 the freeze outline, and setup and hold are given after extraction: the flow's

@@ -10,7 +10,9 @@ rebuilt byte for byte on this machine (sha256 46e2fa8f...; the ECO revision's
 efc986f5...), and ran the assignment, the rewiring and the routing at four
 threads. Runs 40 to 43 ran from the working tree while the scripts took
 shape, between commits 28b1b2c and 8c3aa79, run 44 from commit 8c3aa79 and
-run 45 from commit efb83d0, which carries the fixes of the second review. The slack is the flow's, from
+run 45 from commit efb83d0, which carries the fixes of the second review.
+Runs 48 and 49 ran from the working tree that became commit 2e76c68, which
+rebuilds run 49's layouts byte for byte. The slack is the flow's, from
 its own extraction in the functional constraints at the slow corner, unless
 sign-off is named.
 
@@ -65,159 +67,246 @@ Runs
        window is asserted around the close
      - base -0.587, ECO -0.700
      - four read data bits, below
+   * - 48
+     - The ten read data bits set through their own scan multiplexers
+       (scan enable ``scan_en`` or the bit's set term, scan data the chain or
+       1), so that ``D`` keeps release 2.0's next state; built with
+       ``METAL_SCAN_SET``
+     - -5.253, then -3.439 (read data ``D`` +2.4 to +2.9)
+     - the set terms' path from the core reset stages, 1.4 mm east, through
+       eight gates, with the per-bit gates 600 um north of the registers
+       because the 20 scan data gates shared the few spares beside them,
+       and the scan enable's 0.51 ns setup
+   * - 49
+     - The override in front of ``D`` again. Nets weighted by depth against
+       their budget (a path into the count counts half, a bit's path from
+       itself in full), a second annealing on estimated arrival times,
+       inverter pairs where no buffer is left, a spare's net measured from
+       the spare, each far load on its nearest stage
+     - base -0.149, ECO -0.173 (then -1.069 before the bits' own paths
+       were weighted in full)
+     - two read data bits, below
 
 From run 42 on, the routing held the clock nets and every net with wire on
 Metal5 or above as special wiring. The other nets could be moved below
 Metal5, and the splice took the 13 to 17 that the router moved. No clock net
 and no supply net changed in any of them.
 
-The read data registers
------------------------
+Run 48: read data through the scan multiplexers
+-----------------------------------------------
 
-The remaining misses are release 2.0's own read paths. The released next
-state of each read data bit reaches its register within about 0.7 ns of the
-AXI edge (from the core reset's stages through the register file's read
-multiplexer), and it now passes the override's or-gate. Only the west
-strip's one group of band 0 stands within 150 um of those registers, so the
-or-gates of most bits stand 200 to 1,000 um away, in band 0's and band 1's
-channels:
+Runs 40 to 45 put the override's or-gate in front of each read data
+register's ``D``, so the released next state of each bit left its register,
+reached a spare 200 to 1,000 um away and came back. Run 48 tried to keep
+``D`` as release 2.0 built it. The override only sets bits over a next state
+of 0, so each of the ten registers can take it through its own scan
+multiplexer: scan enable ``scan_en`` or the bit's set term, scan data the
+chain where ``scan_en`` is 1 and 1 otherwise. The derivation checked the
+split on every build with a copy of the logic at a next state of 1, which
+synthesis had to reduce to the constant 1 (``make metal-base
+METAL_SCAN_SET='u_register_file\.s_axi_rdata\[[0-9]+\]'``).
+
+``D`` then met with +2.4 to +2.9 ns, but the scan enables missed by 2.1 to
+5.3 ns:
 
 .. code-block:: text
 
-   endpoint                             setup_ns  hold_ns  worst setup startpoint
-   u_register_file.s_axi_rdata[0]        -0.587    0.891  u_core_reset.stage[1]
-   u_register_file.s_axi_rdata[1]        -0.082    0.754  count_clear (spare_band2_spine_1_flop)
-   u_register_file.s_axi_rdata[2]        -0.225    0.895  u_core_reset.stage[1]
-   u_register_file.s_axi_rdata[4]        -0.560    0.760  u_core_reset.stage[3]
-   u_register_file.s_axi_rresp[1]         6.940    0.410  u_register_file.read_word[3]
+   u_core_reset.stage[3]/Q (1455, 771)     0.430  sdfrbpq_2
+   spare_band1_channel_west_5_nand1/Y      1.240  0.132 pF of wire
+   spare_band0_channel_west_5_nor0/Y       1.301  fanout 4
+   spare_band0_channel_west_6_buf0/X       1.102  0.338 pF
+   spare_band1_channel_west_3_aoi21/Y      1.499
+   u_register_file.s_axi_rdata[3]/SCE     19.253  arrival, required 14.000
+                                          -5.253  slack
 
-An or-gate beside each register would mend them, and the layout has no
-spare there. The miss stands in the pending list of both metal revisions.
+The set terms carry the core reset mask, whose stages stand 1.4 mm east of
+the registers, through eight gates. The 20 scan data gates took spares
+beside the registers, so the set terms' last gates stood 600 um north in
+band 1, and the scan enable's setup time is 0.51 ns. Weighting the nets by
+their budgets and a second annealing on estimated arrivals brought it to
+-3.439 ns, and the form was given up.
+
+Run 49: the override in front of D, placed by budget
+----------------------------------------------------
+
+Run 49 went back to the or-gate in front of ``D`` and changed how the
+assignment places and repeats the patch:
+
+- Each net's weight counts the gates of the deepest path through it against
+  that path's budget: a path into the count counts half, because it has two
+  cycles, and a count bit's path from itself counts in full. Before, the
+  count's 16-gate adder outweighed the read data paths of one cycle.
+- A second annealing of 20,000 steps trades wire for the endpoints'
+  arrival times, from a load model of the spare cells at the slow corner.
+- Where no spare buffer is left within 250 um, the two inverters of one
+  group repeat a long net. A spare's own net is measured from the spare,
+  since the count flop that broke the slew and load limits in run 45 had
+  been measured from its nearest old pin, and each far load takes the
+  repeater stage nearest to it.
+
+The first build weighted a count bit's path from itself as a two-cycle path,
+and ``count_4`` missed by 1.069 ns through a repeater that fed a nearby gate
+from the far end of its wire. With those paths weighted in full, both
+revisions came to about -0.15 ns. A trial that gave the second annealing
+each bit's released next state from release 2.0's own timing (about +2.75 ns
+at every read data register) read -0.717 ns, and one that held the last two
+gates of ``s_axi_rdata[4]`` and ``[8]`` within 400 um of their registers read
+-0.411 ns, because the bits pushed out took the far gates. Both were
+dropped.
+
+.. list-table:: Worst setup at the slow corner (ns)
+   :header-rows: 1
+
+   * - Endpoint
+     - Run 45 base
+     - Run 49 base
+     - Run 45 ECO
+     - Run 49 ECO
+   * - ``s_axi_rdata[0]``
+     - -0.587
+     - +0.365
+     - -0.700
+     - +0.691
+   * - ``s_axi_rdata[4]``
+     - -0.560
+     - -0.114
+     - -0.629
+     - -0.128
+   * - ``s_axi_rdata[8]``
+     - +0.463
+     - -0.149
+     - +0.475
+     - -0.173
+   * - worst count bit
+     - +0.155 (``count_8``)
+     - +0.027 (``count_4``)
+     - -0.073 (``count_8``)
+     - +0.003 (``count_4``)
+   * - ``start_seen``
+     - +2.447
+     - -0.003
+     - +2.583
+     - +0.081
+   * - Electrical (sign-off)
+     - 7 slew pins, 1 load pin
+     - 0 pins over
+     - 7 slew pins, 1 load pin
+     - 0 pins over
+
+The two bits that still miss are limited as before by the spares around the
+register file. ``s_axi_rdata[8]``'s next state leaves release 2.0's nand3_1,
+which was sized for the register beside it, and drives 0.115 pF of wire to
+the a21oi of band 0's fifth channel group, 1.32 ns. No spare buffer stands
+within 250 um of that gate to repeat it. ``s_axi_rdata[4]``'s last two gates
+stand in band 1's first channel group, 600 um north of the register, because
+band 0's groups within 1 mm hold nine a21oi for ten bits and the core reset
+mask. The misses stand in the pending list of both metal revisions.
 
 Paths of the patch
 ------------------
 
 ``make metal-paths-base`` and ``-eco`` give the worst setup slack at the
 slow corner and hold slack at the fast corner at every endpoint of the
-patch. On the base (run 45):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Endpoints
-     - Setup (ns)
-     - Hold (ns)
-   * - Count bits, two cycles but from themselves
-     - +0.155 to +2.436
-     - +0.342 to +0.798
-   * - ``pending``, ``count_clear``, ``start_seen``, ``take``
-     - +2.374 to +4.158
-     - +0.415 to +0.529
-   * - Records, ``counted``, ``record_take``
-     - +2.440 to +4.654
-     - +0.328 to +0.511
-   * - ``s_axi_rdata[9:0]``
-     - -0.587 to +1.013
-     - +0.393 to +0.895
-   * - ``s_axi_rresp[1]``
-     - +6.940
-     - +0.410
-
-Hold needs no delay: the worst hold of the layout stays release 2.0's
-+0.021 ns. Every endpoint of the base's metal revision, in ns (``make
-metal-paths-base``, run 45):
+patch, by the flow's timer. The report fails unless it reaches its last
+endpoint. The count bits' paths from the other bits have two cycles, a
+bit's path from itself one. Every endpoint of the base's metal revision, in
+ns (run 49):
 
 .. code-block:: text
 
-   endpoint                               register            setup    hold
-   spare_band2_spine_0_flop               count_5            +0.308  +0.798
-   spare_band2_spine_1_flop               count_clear        +3.501  +0.420
-   spare_band2_spine_3_flop               start_seen         +2.447  +0.415
-   spare_band1_spine_7_flop               take               +4.158  +0.529
-   spare_band0_spine_4_flop               count_2            +2.411  +0.344
-   spare_band0_spine_8_flop               pending_0          +2.693  +0.460
-   spare_band0_spine_2_flop               pending_1          +2.374  +0.485
-   spare_band0_spine_3_flop               count_0            +1.131  +0.483
-   spare_band0_spine_0_flop               count_1            +1.395  +0.418
-   spare_band1_spine_4_flop               count_4            +1.953  +0.687
-   spare_band0_spine_7_flop               count_3            +1.357  +0.459
-   spare_band1_channel_west_10_flop       saturated_0        +3.213  +0.383
-   spare_band1_channel_west_11_flop       counted_0          +2.440  +0.510
-   spare_band2_channel_west_7_flop        saturated_1        +2.639  +0.328
-   spare_band2_channel_west_8_flop        counted_1          +2.726  +0.511
-   spare_band1_channel_west_8_flop        record_take        +4.654  +0.371
-   spare_band1_spine_3_flop               count_8            +0.155  +0.464
-   spare_band1_spine_1_flop               count_7            +1.452  +0.409
-   spare_band1_spine_0_flop               count_6            +2.436  +0.342
-   spare_band1_spine_6_flop               count_9            +0.758  +0.703
-   u_register_file.s_axi_rdata[0]         s_axi_rdata[0]     -0.587  +0.891
-   u_register_file.s_axi_rdata[1]         s_axi_rdata[1]     -0.082  +0.754
-   u_register_file.s_axi_rdata[2]         s_axi_rdata[2]     -0.225  +0.895
-   u_register_file.s_axi_rdata[3]         s_axi_rdata[3]     +0.207  +0.779
-   u_register_file.s_axi_rdata[4]         s_axi_rdata[4]     -0.560  +0.760
-   u_register_file.s_axi_rdata[5]         s_axi_rdata[5]     +0.300  +0.602
-   u_register_file.s_axi_rdata[6]         s_axi_rdata[6]     +0.842  +0.415
-   u_register_file.s_axi_rdata[7]         s_axi_rdata[7]     +1.013  +0.393
-   u_register_file.s_axi_rdata[8]         s_axi_rdata[8]     +0.463  +0.559
-   u_register_file.s_axi_rdata[9]         s_axi_rdata[9]     +0.895  +0.423
-   u_register_file.s_axi_rresp[1]         s_axi_rresp[1]     +6.940  +0.410
+   endpoint                               register           setup    hold
+   spare_band2_spine_4_flop/D             count_5             +0.968  +0.391
+   spare_band1_spine_1_flop/D             count_clear         +1.834  +0.369
+   spare_band1_spine_0_flop/D             start_seen          -0.003  +0.773
+   spare_band1_spine_5_flop/D             take                +3.022  +0.830
+   spare_band0_spine_4_flop/D             count_2             +0.966  +0.554
+   spare_band0_spine_6_flop/D             pending_0           +1.865  +0.492
+   spare_band0_spine_7_flop/D             pending_1           +1.860  +0.372
+   spare_band0_spine_0_flop/D             count_0             +0.732  +0.313
+   spare_band0_spine_3_flop/D             count_1             +0.986  +0.285
+   spare_band2_spine_1_flop/D             count_4             +0.027  +0.763
+   spare_band0_spine_2_flop/D             count_3             +1.072  +0.415
+   spare_band1_channel_west_10_flop/D     saturated_0         +1.580  +0.450
+   spare_band1_channel_west_9_flop/D      counted_0           +1.642  +0.535
+   spare_band2_channel_west_6_flop/D      saturated_1         +1.566  +0.662
+   spare_band2_channel_west_8_flop/D      counted_1           +2.128  +0.558
+   spare_band1_channel_west_12_flop/D     record_take         +4.560  +0.395
+   spare_band1_spine_3_flop/D             count_8             +0.612  +0.444
+   spare_band2_spine_2_flop/D             count_7             +1.996  +0.473
+   spare_band1_spine_4_flop/D             count_6             +1.775  +0.641
+   spare_band1_spine_8_flop/D             count_9             +1.896  +0.380
+   u_register_file.s_axi_rdata[0]/D       s_axi_rdata[0]      +0.365  +0.673
+   u_register_file.s_axi_rdata[1]/D       s_axi_rdata[1]      +1.124  +0.541
+   u_register_file.s_axi_rdata[2]/D       s_axi_rdata[2]      +0.426  +0.718
+   u_register_file.s_axi_rdata[3]/D       s_axi_rdata[3]      +0.829  +0.771
+   u_register_file.s_axi_rdata[4]/D       s_axi_rdata[4]      -0.114  +0.719
+   u_register_file.s_axi_rdata[5]/D       s_axi_rdata[5]      +0.605  +0.583
+   u_register_file.s_axi_rdata[6]/D       s_axi_rdata[6]      +1.345  +0.360
+   u_register_file.s_axi_rdata[7]/D       s_axi_rdata[7]      +0.467  +0.385
+   u_register_file.s_axi_rdata[8]/D       s_axi_rdata[8]      -0.149  +0.705
+   u_register_file.s_axi_rdata[9]/D       s_axi_rdata[9]      +0.149  +0.579
+   u_register_file.s_axi_rresp[1]/D       s_axi_rresp[1]      +7.257  +0.565
 
-And of the ECO revision's (``make metal-paths-eco``):
+And of the ECO revision's:
 
 .. code-block:: text
 
-   endpoint                               register            setup    hold
-   spare_band2_spine_0_flop               count_5            +0.402  +0.780
-   spare_band2_spine_1_flop               count_clear        +3.525  +0.412
-   spare_band2_spine_3_flop               start_seen         +2.583  +0.408
-   spare_band1_spine_7_flop               take               +4.175  +0.523
-   spare_band0_spine_4_flop               count_2            +2.516  +0.342
-   spare_band0_spine_8_flop               pending_0          +2.724  +0.460
-   spare_band0_spine_2_flop               pending_1          +2.304  +0.497
-   spare_band0_spine_3_flop               count_0            +1.228  +0.483
-   spare_band0_spine_0_flop               count_1            +1.535  +0.410
-   spare_band1_spine_4_flop               count_4            +1.978  +0.690
-   spare_band0_spine_7_flop               count_3            +1.452  +0.458
-   spare_band1_channel_west_10_flop       saturated_0        +3.246  +0.369
-   spare_band1_channel_west_11_flop       counted_0          +2.507  +0.497
-   spare_band2_channel_west_7_flop        saturated_1        +2.453  +0.327
-   spare_band2_channel_west_8_flop        counted_1          +2.503  +0.525
-   spare_band1_channel_west_8_flop        record_take        +4.625  +0.377
-   spare_band1_spine_3_flop               count_8            -0.073  +0.461
-   spare_band1_spine_1_flop               count_7            +1.253  +0.412
-   spare_band1_spine_0_flop               count_6            +2.216  +0.342
-   spare_band1_spine_6_flop               count_9            +0.525  +0.686
-   u_register_file.s_axi_rdata[0]         s_axi_rdata[0]     -0.700  +0.917
-   u_register_file.s_axi_rdata[1]         s_axi_rdata[1]     -0.076  +0.766
-   u_register_file.s_axi_rdata[2]         s_axi_rdata[2]     -0.131  +0.874
-   u_register_file.s_axi_rdata[3]         s_axi_rdata[3]     +0.248  +0.770
-   u_register_file.s_axi_rdata[4]         s_axi_rdata[4]     -0.629  +0.759
-   u_register_file.s_axi_rdata[5]         s_axi_rdata[5]     +0.415  +0.564
-   u_register_file.s_axi_rdata[6]         s_axi_rdata[6]     +0.769  +0.416
-   u_register_file.s_axi_rdata[7]         s_axi_rdata[7]     +0.967  +0.390
-   u_register_file.s_axi_rdata[8]         s_axi_rdata[8]     +0.475  +0.557
-   u_register_file.s_axi_rdata[9]         s_axi_rdata[9]     +0.833  +0.427
-   u_register_file.s_axi_rresp[1]         s_axi_rresp[1]     +6.738  +0.408
+   endpoint                               register           setup    hold
+   spare_band2_spine_4_flop/D             count_5             +1.134  +0.391
+   spare_band1_spine_1_flop/D             count_clear         +1.874  +0.370
+   spare_band1_spine_0_flop/D             start_seen          +0.081  +0.767
+   spare_band1_spine_5_flop/D             take                +3.035  +0.827
+   spare_band0_spine_4_flop/D             count_2             +0.985  +0.556
+   spare_band0_spine_6_flop/D             pending_0           +1.739  +0.497
+   spare_band0_spine_7_flop/D             pending_1           +1.933  +0.374
+   spare_band0_spine_0_flop/D             count_0             +0.969  +0.310
+   spare_band0_spine_3_flop/D             count_1             +1.071  +0.286
+   spare_band2_spine_1_flop/D             count_4             +0.003  +0.795
+   spare_band0_spine_2_flop/D             count_3             +1.006  +0.415
+   spare_band1_channel_west_10_flop/D     saturated_0         +1.512  +0.482
+   spare_band1_channel_west_9_flop/D      counted_0           +1.644  +0.523
+   spare_band2_channel_west_6_flop/D      saturated_1         +1.639  +0.651
+   spare_band2_channel_west_8_flop/D      counted_1           +2.170  +0.556
+   spare_band1_channel_west_12_flop/D     record_take         +4.621  +0.381
+   spare_band1_spine_3_flop/D             count_8             +0.554  +0.444
+   spare_band2_spine_2_flop/D             count_7             +2.055  +0.488
+   spare_band1_spine_4_flop/D             count_6             +1.701  +0.658
+   spare_band1_spine_8_flop/D             count_9             +1.968  +0.380
+   u_register_file.s_axi_rdata[0]/D       s_axi_rdata[0]      +0.691  +0.670
+   u_register_file.s_axi_rdata[1]/D       s_axi_rdata[1]      +1.090  +0.546
+   u_register_file.s_axi_rdata[2]/D       s_axi_rdata[2]      +0.253  +0.738
+   u_register_file.s_axi_rdata[3]/D       s_axi_rdata[3]      +0.846  +0.756
+   u_register_file.s_axi_rdata[4]/D       s_axi_rdata[4]      -0.128  +0.727
+   u_register_file.s_axi_rdata[5]/D       s_axi_rdata[5]      +0.594  +0.587
+   u_register_file.s_axi_rdata[6]/D       s_axi_rdata[6]      +1.313  +0.360
+   u_register_file.s_axi_rdata[7]/D       s_axi_rdata[7]      +0.435  +0.385
+   u_register_file.s_axi_rdata[8]/D       s_axi_rdata[8]      -0.173  +0.711
+   u_register_file.s_axi_rdata[9]/D       s_axi_rdata[9]      +0.116  +0.604
+   u_register_file.s_axi_rresp[1]/D       s_axi_rresp[1]      +7.227  +0.554
+
+Hold needs no delay: the worst hold of both layouts stays release 2.0's own
+(+0.021 ns by the flow's timer).
 
 Both revisions
 --------------
 
-.. list-table::
+.. list-table:: Run 49
    :header-rows: 1
 
    * - Figure
      - Base
      - ECO revision
    * - Spares used
-     - 193 in 48 groups: 20 flops, 30 a21oi, 3 a22oi, 28 buf_2, 42 inv_2,
-       4 mux2, 24 nand2, 36 nor2 (about 30 of the buffers are repeaters)
-     - the same spares
+     - 209 in 56 groups: 20 flops, 31 a21oi, 2 a22oi, 40 buf_2, 46 inv_2,
+       4 mux2, 31 nand2, 35 nor2 (48 of the buffers and inverters are
+       repeaters)
+     - the same types and counts
    * - Spares left
-     - 1,270 of 1,463, every region and type at a third or more
-     - 1,270 of 1,463
+     - 1,254 of 1,463, every region and type at a third or more
+     - 1,254 of 1,463
    * - Nets routed again
-     - 350 (the patch's, and the neighbours moved below Metal5)
-     - 353
+     - 388 (367 of the patch, 21 neighbours moved below Metal5)
+     - 386 (367 and 19)
    * - Clock nets changed
      - 0 of 4,341
      - 0 of 4,341
@@ -228,8 +317,12 @@ Both revisions
      - 0, 0, 0
      - 0, 0, 0
    * - Setup, hold (flow)
-     - -0.587, +0.022 ns
-     - -0.700, +0.021 ns
+     - -0.149, +0.021 ns
+     - -0.173, +0.021 ns
+
+Run 45's layouts, which runs 46 and 47 signed off, used 193 spares in 48
+groups, left 1,270 and routed 350 nets again on the base (353 on the ECO
+revision), with the flow's setup at -0.587 and -0.700 ns.
 
 The lanes' ``saturation_event`` runs only on nets that reach Metal5 (the
 flop's output and the inverter pair behind it), so Metal5 and Via4 are made
@@ -241,21 +334,24 @@ taps of ``update_start`` and the core reset moved far enough to cost
 Hand-off views
 --------------
 
-``make handoff-views`` built and read back the views of both metal
-revisions from run 45's databases (``HANDOFF_REVISION=metal_base`` and
-``metal_eco``, with each revision's functional constraints and the count's
-two-cycle paths): 24 read-back checks pass on each. The model sessions read
-the read data paths' miss again (setup -0.587 ns on the base and -0.700 ns on
-the ECO revision at the slow corner; hold +0.019 ns at the fast corner on
-both). Each LEF holds the same lines as release 2.0's LEF of the same
-revision, compared sorted line by line with the views that ``make handoff``
-built from release 2.0's databases; only the order of the two supply pins
-differs, because the metal revision's database is read back from its DEF.
+``make handoff-metal-base`` and ``-eco`` built and read back the views of
+both metal revisions from run 49's databases, with each revision's
+functional constraints and the count's two-cycle paths. All 24 read-back
+checks pass on each. The model sessions read the read data miss again
+(setup -0.149 ns on the base and -0.173 ns on the ECO revision at
+the slow corner) and hold +0.019 ns at the fast corner on the base
+(+0.019 ns on the ECO revision). Each LEF holds the same lines as
+release 2.0's LEF of the same revision, compared sorted line by line with
+the views that ``make handoff`` built from release 2.0's databases in run 47,
+and is byte for byte run 45's metal LEF. Only the order of the two supply
+pins differs from release 2.0's, because the metal revision's database is
+read back from its DEF.
 
 Extra DRC rules
 ---------------
 
-The kit's extra DRC rules ran on both metal revisions' GDS of run 45 with
+The kit's extra DRC rules have not run on run 49's GDS. They ran on both
+metal revisions' GDS of run 45 with
 ``make metal-drc-extra-base`` and ``-eco`` (``signoff run
 signoff/join_engine_metal_drc.toml -D revision=... --only drc``, outside CI
 and ``make signoff``), both at once, from 05:35 on this machine, with the
@@ -269,6 +365,12 @@ decks that run on one core each:
      - Rules
      - Base, markers and minutes
      - ECO revision, markers and minutes
+   * - extra0
+     - the 179 front-end rules (NWell, PWellBlock, NBuLay, Activ and its
+       fill, ThickGateOx, GatPoly and its fill, pSD, nSD block, salicide,
+       contacts, bipolar devices and more)
+     - 0 in 92.1
+     - 0 in 96.3
    * - extra1
      - LU.a
      - 0 in 14.3
@@ -295,30 +397,58 @@ Both runs ended ``PASS  drc  3 of 3 items passed`` with no marker, after
 6,130 s (base) and 6,406 s (ECO revision) of wall time, the two side by side
 on this 15-core machine. Density was not checked, and the SRAM macros are
 black boxes, as in every sign-off of this block. No marker needs mending.
-   * - extra0
-     - the 179 front-end rules (NWell, PWellBlock, NBuLay, Activ and its
-       fill, ThickGateOx, GatPoly and its fill, pSD, nSD block, salicide,
-       contacts, bipolar devices and more)
-     - 0 in 92.1
-     - 0 in 96.3
 
 Sign-off
 --------
 
-Both metal revisions ran their whole sign-off with ``--record`` on run 45's
-layouts (release record, section Release 2.1): the base's on run 45
-(SIGNOFF OPEN, 28 checks passed) and the ECO revision's as run 46 (commit
-89db2e1, SIGNOFF OPEN, 29 checks passed with its planted fault). Both leave
-slack and electrical open, as ``signoff/pending`` lists. On the ECO
-revision sign-off finds a fifth setup miss that the flow's timer had met:
-count flop ``spare_band1_spine_3_flop`` at -0.073 ns on its two-cycle path,
-which runs through 16 spare gates of the adder in the spine groups of three
-bands. Sign-off counts 353 nets rerouted on the ECO revision, as the net
-list of ``make metal-checks-eco`` does (350 on the base).
+Run 50 ran the whole sign-off of both metal revisions on run 49's layouts
+(commit 2e76c68), one at a time. A first try ran the two side by side, and
+the machine's 47 GB did not hold them: the base's run was stopped by the
+system after 15 minutes, and the ECO revision's, which had found the slew
+and load pending rows empty, was then stopped as well. The runs of record
+followed one at a time, after the empty rows had left ``signoff/pending``:
+
+.. list-table:: Run 50
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+   * - ``join_engine_metal``
+     - 29 passed; open: slack; failed: record, because the slack had moved
+       from run 47's recorded -0.588 ns. ``--record --only slack`` then
+       renewed the three slack figures in ``runs/signoff.csv``.
+   * - ``join_engine_eco_metal``
+     - SIGNOFF OPEN, 30 passed (planted fault caught); open: slack. Run with
+       ``--record``.
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.15371 ns (at least 0), u_core_reset.stage[1]$_DFF_P_/Q to
+   u_register_file.s_axi_rdata[8]$_DFFE_PP0P_/D; 3 of 34877 endpoints miss, by 0.2692 ns in all    (base)
+   fail setup/func/slow_1p08V_125C: -0.17785 ns (at least 0), ...; 2 of 34877 endpoints miss,
+   by 0.3054 ns in all                                                                             (ECO)
+   PASS  electrical   19 of 19 items passed                                                        (both)
+   PASS  frozen       8 of 8 items passed                                                          (both)
+
+The base's third endpoint is ``start_seen`` at -0.001 ns, on its one-cycle
+path from ``take``. Sign-off counts 0 cells added, removed, resized and
+moved and 388 nets rerouted on the base (386 on the ECO revision), power at
+62.39 and 62.36 mW on the workload and hold at +0.033 ns at the fast corner
+on both. ``make metal-idle-power-base`` and ``-eco`` read 15.18 mW on both
+on the idle bench (15.10 and 15.09 mW on run 45's layouts). The project's
+own checks passed on both layouts: the net and mask lists and the spare use
+check, the count bench, scan shift and reset check on both final netlists,
+and the fault runs of the three layout checks.
+
+Runs 45 and 46 signed off run 45's layouts with ``--record`` (release
+record, section Release 2.1): SIGNOFF OPEN on both, with 28 and 29 checks
+passed, slack at -0.588 and -0.701 ns and seven slew pins and one load pin
+over their limits on each.
 
 Release run
 -----------
 
-Run 47, the release run of commit 6a583c3, rebuilt both metal revisions
-byte for byte and gave the same verdicts and figures (release record,
-section Release 2.1). The kit's extra DRC rules were not rerun on its GDS.
+Run 47, the release run of commit 6a583c3, rebuilt run 45's metal
+revisions byte for byte and gave the same verdicts and figures (release
+record, section Release 2.1). The kit's extra DRC rules were not rerun on
+its GDS. No release run has been made of run 49's layouts.

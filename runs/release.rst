@@ -38,7 +38,10 @@ efc986f5...) and of run 45's metal revisions (base 0469e139..., ECO
        electrical
 
 Release 2.1 is therefore not signed off, and release 2.0 stays the
-signed-off release. The open items are those of ``signoff/pending``::
+signed-off release. Commit 2e76c68 has since changed the metal revisions'
+layouts (runs 49 and 50 of the run record Metal revision), and no release run
+has been made of them. The open items of run 47 were those of
+``signoff/pending`` at the time::
 
   fail setup/func/slow_1p08V_125C: -0.58786 ns (at least 0), u_core_reset.stage[1]$_DFF_P_/Q to
   u_register_file.s_axi_rdata[0]$_DFFE_PP0P_/D; 4 of 34877 endpoints miss, by 1.457 ns in all       (base)

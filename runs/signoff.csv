@@ -38,16 +38,16 @@ join_engine_eco_metal,die_area_um2,6.97802e+06
 join_engine_eco_metal,eco_cells_changed,0
 join_engine_eco_metal,excepted_endpoints,2754
 join_engine_eco_metal,exceptions,28
-join_engine_eco_metal,hold_slack_ns,0.033154
+join_engine_eco_metal,hold_slack_ns,0.033208
 join_engine_eco_metal,max_delays_ns,26.29
 join_engine_eco_metal,metal_cells_changed,0
 join_engine_eco_metal,multicycles,3
 join_engine_eco_metal,period_ns,6.29
-join_engine_eco_metal,power_mw,62.2571
-join_engine_eco_metal,setup_slack_ns,-0.700607
+join_engine_eco_metal,power_mw,62.3559
+join_engine_eco_metal,setup_slack_ns,-0.177852
 join_engine_eco_metal,synth_cells,121896
 join_engine_eco_metal,timed_endpoints,72358
-join_engine_eco_metal,wire_length_um,9.38334e+06
+join_engine_eco_metal,wire_length_um,9.39557e+06
 join_engine_metal,bench_join_cycles,6799
 join_engine_metal,bench_update_cycles,53
 join_engine_metal,cell_area_um2,2.2454e+06
@@ -55,13 +55,13 @@ join_engine_metal,core_area_um2,6.75085e+06
 join_engine_metal,die_area_um2,6.97802e+06
 join_engine_metal,excepted_endpoints,2754
 join_engine_metal,exceptions,28
-join_engine_metal,hold_slack_ns,0.033184
+join_engine_metal,hold_slack_ns,0.033276
 join_engine_metal,max_delays_ns,26.29
 join_engine_metal,metal_cells_changed,0
 join_engine_metal,multicycles,3
 join_engine_metal,period_ns,6.29
 join_engine_metal,power_mw,62.2932
-join_engine_metal,setup_slack_ns,-0.58786
+join_engine_metal,setup_slack_ns,-0.15371
 join_engine_metal,synth_cells,121896
 join_engine_metal,timed_endpoints,72358
 join_engine_metal,wire_length_um,9.47249e+06
