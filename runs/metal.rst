@@ -451,4 +451,7 @@ Release run
 Run 47, the release run of commit 6a583c3, rebuilt run 45's metal
 revisions byte for byte and gave the same verdicts and figures (release
 record, section Release 2.1). The kit's extra DRC rules were not rerun on
-its GDS. No release run has been made of run 49's layouts.
+its GDS. No release run has been made of run 49's layouts. CI from a clean
+clone of commit 16ec4ae into an empty build folder passed in 22 minutes and
+rebuilt the base's metal revision byte for byte (final DEF sha256
+f56a9189...).
