@@ -60,8 +60,8 @@ join_engine_metal,max_delays_ns,26.29
 join_engine_metal,metal_cells_changed,0
 join_engine_metal,multicycles,3
 join_engine_metal,period_ns,6.29
-join_engine_metal,power_mw,62.2932
+join_engine_metal,power_mw,62.3856
 join_engine_metal,setup_slack_ns,-0.15371
 join_engine_metal,synth_cells,121896
 join_engine_metal,timed_endpoints,72358
-join_engine_metal,wire_length_um,9.47249e+06
+join_engine_metal,wire_length_um,9.48472e+06
