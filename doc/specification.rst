@@ -2160,8 +2160,8 @@ that stand 1.4 mm east. Two read data bits miss at the slow corner:
 ``s_axi_rdata[8]``, whose next state leaves release 2.0's nand3_1 through
 0.115 pF of wire, and ``s_axi_rdata[4]``, whose last gates stand 600 um north
 of its register. Sign-off reads -0.154 ns on the base and -0.178 ns on
-the ECO revision (run 50), and on the base also ``start_seen``, 0.001 ns
-short of its one-cycle path from ``take``. Every other path of the patch
+the ECO revision (run 50 and release run 51), and on the base also
+``start_seen``, 0.001 ns short of its one-cycle path from ``take``. Every other path of the patch
 meets, the count bits' from +0.003 ns, and hold meets with release 2.0's own
 worst paths (+0.033 ns by sign-off). The slew, load and fanout limits are
 met. The misses stand in the pending list.

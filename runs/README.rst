@@ -529,6 +529,25 @@ default.
      - 0
      - 0
      - 0 cells changed, 388 and 386 nets rerouted by sign-off's count
+   * - 51
+     - 0e5429e
+     - Release run of release 2.1 on run 49's layouts: release 2.0's
+       revisions SIGNOFF PASS, both metal revisions SIGNOFF OPEN (slack)
+     - base +0.051, ECO +0.054; metal -0.154, -0.178 (sign-off)
+     - metal -0.269, -0.305 (sign-off)
+     - +0.033 (sign-off, fast, all four)
+     - 0
+     - 0
+     - DEFs byte for byte those of runs 39 and 49
+   * - 52
+     - 0e5429e
+     - The kit's extra DRC rules on both metal revisions' GDS of run 51
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - no verdict (five of six decks 0)
+     - GDS of run 51
 
 Run 7 is a trial of the outline. From run 8 on, the committed floorplan is
 the freeze outline, and setup and hold are given after extraction: the flow's
@@ -545,7 +564,8 @@ run by the whole sign-off.
    * - first_synthesis.rst
      - 1, 2, 3
    * - metal.rst
-     - 40 to 46, the metal revisions of release 2.1 (run 47 in release.rst)
+     - 40 to 46, 48 to 50 and 52, the metal revisions of release 2.1 (runs
+       47 and 51 in release.rst)
    * - first_placement.rst
      - 4, 5, 6, 7
    * - first_full_pass.rst
@@ -570,7 +590,7 @@ run by the whole sign-off.
    * - antenna.rst
      - the antenna data of the hand-off LEF and the stricter antenna deck
    * - release.rst
-     - 20, 21, 27, 30, 38, 39
+     - 20, 21, 27, 30, 38, 39, 47, 51
    * - area.rst
      - release 1.2's area by class, module, stage and datapath item (run 30)
    * - model_hold.rst

@@ -350,8 +350,58 @@ read back from its DEF.
 Extra DRC rules
 ---------------
 
-The kit's extra DRC rules have not run on run 49's GDS. They ran on both
-metal revisions' GDS of run 45 with
+Run 52 ran the kit's extra DRC rules on both metal revisions' GDS of
+release run 51 (run 49's layouts), with the command of ``make
+metal-drc-extra-base`` and ``-eco`` given directly in the release run's
+checkout, so that its make did not rebuild into a folder in use. A first
+start beside the release run, at 20:04, and a second, at 23:14 after the
+release run had ended, were stopped when the machine's free memory fell to
+4 GB, by a guard that keeps a running release safe: the two runs' six decks
+each, at up to 6 GB a deck, did not fit beside the sign-off's heavy checks,
+nor both runs together at their peak. In the second start, decks extra1
+(LU.a) and extra2 (LU.d) had finished on both revisions with no marker (626
+and 1,482 s on the base, 654 and 1,488 s on the ECO revision). The third
+start, at 00:12, ran the two again side by side with no guard and nothing
+else on the machine.
+
+.. list-table:: Run 52, third start, decks finished (markers and seconds)
+   :header-rows: 1
+
+   * - Deck
+     - Base
+     - ECO revision
+   * - extra1 (LU.a)
+     - 0 in 729
+     - 0 in 753
+   * - extra2 (LU.d)
+     - 0 in 1,612
+     - 0 in 1,604
+   * - extra3 (LU.d1)
+     - 0 in 1,508
+     - 0 in 1,529
+   * - extra4 (LU.c, LU.c1)
+     - 0 in 2,228
+     - 0 in 2,384
+   * - extra5 (metal, via, fill and slot rules)
+     - 0 in 942
+     - 0 in 989
+   * - extra0 (front-end rules)
+     - not finished after 80 minutes
+     - not finished after 80 minutes
+
+The third start had not ended when this record was written: deck extra0,
+the front-end rules, was still running on both revisions, so the drc check
+gave no verdict, and the extra rules stay not passed on run 51's GDS. The
+per-deck figures above are read from the decks' own logs and marker
+databases, not from a verdict. extra0 checks only layers below Metal1, which
+the metal revisions take unchanged from release 2.0 (the frozen check holds
+them), and it found no marker on run 45's GDS, whose base layers are the
+same. The metal deck, extra5, found none on either revision.
+
+Run 45's GDS
+~~~~~~~~~~~~
+
+The extra rules ran on both metal revisions' GDS of run 45 with
 ``make metal-drc-extra-base`` and ``-eco`` (``signoff run
 signoff/join_engine_metal_drc.toml -D revision=... --only drc``, outside CI
 and ``make signoff``), both at once, from 05:35 on this machine, with the
@@ -450,8 +500,14 @@ Release run
 
 Run 47, the release run of commit 6a583c3, rebuilt run 45's metal
 revisions byte for byte and gave the same verdicts and figures (release
-record, section Release 2.1). The kit's extra DRC rules were not rerun on
-its GDS. No release run has been made of run 49's layouts. CI from a clean
+record, section Release 2.1, first release run). The kit's extra DRC rules
+were not rerun on its GDS.
+
+Run 51, the release run of commit 0e5429e, rebuilt run 49's metal revisions
+byte for byte (base f56a9189..., ECO 750a19f7...) and gave run 50's
+verdicts and figures: SIGNOFF OPEN on slack alone, -0.154 ns (base) and
+-0.178 ns (ECO), with every other check passed, and every new path's slack
+as listed above (release record, section Release 2.1). CI from a clean
 clone of commit 16ec4ae into an empty build folder passed in 22 minutes and
 rebuilt the base's metal revision byte for byte (final DEF sha256
 f56a9189...).

@@ -10,8 +10,173 @@ builds and reads back the hand-off views of both revisions. Both sign-offs
 record their figures in ``runs/signoff.csv``. A release is named by the
 commit that its run was made from.
 
-Release 2.1 (run 47, not signed off)
+Release 2.1 (run 51, not signed off)
 ------------------------------------
+
+Run 51 is ``make signoff`` from a clean checkout of commit 0e5429e into an
+empty build folder linked outside the checkout, with the locked limits beside
+it, on this 15-core machine. It took 3 hours 32 minutes and ended with exit
+0. It rebuilt and signed off release 2.0's two revisions, then rebuilt both
+metal revisions of run 49 (run record Metal revision) and signed them off.
+The final DEFs are byte for byte those of release 2.0 (base 46e2fa8f...,
+ECO efc986f5...) and of run 49's metal revisions (base f56a9189..., ECO
+750a19f7...).
+
+.. list-table:: Verdicts of run 51
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+   * - ``join_engine``
+     - SIGNOFF PASS, 29 passed
+   * - ``join_engine_eco``
+     - SIGNOFF PASS, 31 passed (planted fault caught)
+   * - ``join_engine_metal``
+     - SIGNOFF OPEN, 29 passed; open: slack
+   * - ``join_engine_eco_metal``
+     - SIGNOFF OPEN, 30 passed (planted fault caught); open: slack
+
+Release 2.1 is therefore not signed off, and release 2.0 stays the
+signed-off release. The one open check of each metal revision is the
+functional setup at the slow corner, listed in ``signoff/pending``::
+
+  setup/func/slow_1p08V_125C  -0.15371 ns (at least 0), u_core_reset.stage[1]$_DFF_P_/Q to
+    u_register_file.s_axi_rdata[8]$_DFFE_PP0P_/D; 3 of 34877 endpoints miss, by 0.2692 ns in all  (base)
+  setup/func/slow_1p08V_125C  -0.17785 ns (at least 0), u_core_reset.stage[1]$_DFF_P_/Q to
+    u_register_file.s_axi_rdata[8]$_DFFE_PP0P_/D; 2 of 34877 endpoints miss, by 0.3054 ns in all  (ECO)
+
+The base's three endpoints are ``s_axi_rdata[8]``, ``s_axi_rdata[4]`` and
+the count's ``start_seen`` flop (-0.003 ns by the flow's timer); the ECO
+revision's are the two read data bits. The run record Metal revision gives
+their cause and the eight layout attempts. Every other check passed on both
+metal revisions: frozen (8 of 8: 0 cells added, removed, resized or moved;
+base layers, clock tree, ports, pins, pin order, outline, TopVia1 and
+TopMetal1 kept), equivalence with the resynthesized patched netlist, the RTL
+check, bench and gate-level benches with the SATURATION_COUNT bench as an
+extra bench, coverage, mutants, the electrical limits (slew, load and
+fanout), IR drop, power, LVS, DRC without the extra rules, and goals.
+
+The project's checks all passed in the same run, each with its fault run
+where it has one: on release 2.0 the layout, slack, scan shift and reset
+checks, the ECO's checks, equivalence, clock-tree comparison and hand-off
+views; on both metal revisions the changed-net and mask lists, the spare
+check, the new paths' slack, the count bench on each final netlist, scan
+shift and reset checks on each, the count bench on the patched RTL, the
+comparison bench, the hand-off views, the two-part equivalence proof of the
+patched RTL against release 2.0, and the idle power.
+
+.. list-table:: Metal revisions of run 51
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO revision
+   * - Cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Nets rerouted (sign-off)
+     - 388
+     - 386
+   * - Clock nets changed
+     - 0 of 4,341
+     - 0 of 4,341
+   * - Masks made again
+     - Metal1 to Metal5, Via1 to Via4
+     - Metal1 to Metal5, Via1 to Via4
+   * - Spares used, left
+     - 209, 1,254 of 1,463 left (each type in each area at a third or more)
+     - the same
+   * - New paths under +0.05 ns setup, and the least hold (flow's timer,
+       31 endpoints, slow corner)
+     - ``s_axi_rdata[8]`` -0.149, ``[4]`` -0.114, ``start_seen`` -0.003,
+       ``count_4`` +0.027 ns; hold +0.285 ns (``count_1``)
+     - ``s_axi_rdata[8]`` -0.173, ``[4]`` -0.128, ``count_4`` +0.003 ns;
+       hold +0.286 ns (``count_1``)
+   * - Workload power (typical)
+     - 62.39 mW
+     - 62.36 mW
+   * - Idle power
+     - 15.18 mW
+     - 15.18 mW
+   * - Static IR drop
+     - 0.181%
+     - 0.183%
+   * - Kit's extra DRC rules (run 52, on run 51's GDS)
+     - not finished: five of six decks 0 markers, the front-end deck
+       still running
+     - the same
+
+Release 2.0's idle power in run 51 is 14.90 mW (base). Each new path's slack
+is listed in the run record Metal revision (``make metal-paths-base``,
+``-eco``), and run 51 gave the same figures.
+
+.. list-table:: Base metal revision, worst paths of each mode and corner (sign-off, ns)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, slow
+     - -0.154, ``u_core_reset.stage[1]$_DFF_P_`` to ``u_register_file.s_axi_rdata[8]$_DFFE_PP0P_``
+     - +0.128, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+   * - func, typical
+     - +0.421, ``s_axi_phase`` to ``axi_phase_q$_DFF_P_``
+     - +0.070, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+   * - func, fast
+     - +0.640, ``s_axi_phase`` to ``axi_phase_q$_DFF_P_``
+     - +0.033, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+   * - shift, slow
+     - +13.549, ``rst_n`` to ``u_register_file.s_axi_rdata[8]$_DFFE_PP0P_``
+     - +0.128, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+   * - shift, typical
+     - +16.194, ``rst_n`` to ``u_register_file.s_axi_rdata[8]$_DFFE_PP0P_``
+     - +0.070, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+   * - shift, fast
+     - +17.579, ``rst_n`` to ``u_coefficient_out.delivered[3]$_DFFE_PP0P_``
+     - +0.033, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+
+.. list-table:: ECO metal revision, worst paths of each mode and corner (sign-off, ns)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, slow
+     - -0.178, ``u_core_reset.stage[1]$_DFF_P_`` to ``u_register_file.s_axi_rdata[8]$_DFFE_PP0P_``
+     - +0.128, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+   * - func, typical
+     - +0.421, ``s_axi_phase`` to ``axi_phase_q$_DFF_P_``
+     - +0.070, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+   * - func, fast
+     - +0.640, ``s_axi_phase`` to ``axi_phase_q$_DFF_P_``
+     - +0.033, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+   * - shift, slow
+     - +13.525, ``rst_n`` to ``u_register_file.s_axi_rdata[8]$_DFFE_PP0P_``
+     - +0.128, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+   * - shift, typical
+     - +16.181, ``rst_n`` to ``u_register_file.s_axi_rdata[8]$_DFFE_PP0P_``
+     - +0.069, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+   * - shift, fast
+     - +17.574, ``rst_n`` to ``u_coefficient_out.delivered[3]$_DFFE_PP0P_``
+     - +0.033, ``gen_lane[1].u_correlator.sum[60]$_DFF_P_`` to ``gen_lane[1].u_correlator.g_bank[0].g_half[0].u_sram.u_macro/A_DIN[60]``
+
+The hand-off views of both metal revisions (netlist, SPEF, Liberty, GDS and
+LEF) were built and read back in run 51. Their slow timing models carry the
+read data miss (setup -0.149 ns on the base and -0.173 ns on the ECO
+revision, without driving cells), and the fast models hold +0.019 ns on
+both. Each metal revision's LEF is byte for byte run 49's, and holds the
+same lines as release 2.0's LEF of the same revision built in run 51,
+compared sorted line by line after the run. Only the order of the two supply
+pins differs.
+
+Release 2.0's revisions gave the figures of run 39 again (setup +0.051 and
++0.054 ns, hold +0.033 ns, 62.08 and 62.04 mW, 613 cells added and moved by
+the ECO), and with them run 39's shift-mode setup: +14.344 ns at the slow
+corner on both revisions, ``rst_n`` to lane 0's slice 3 command relay.
+Their worst paths of each mode and corner are those given for run 39 below.
+
+Release 2.1, first release run (run 47)
+---------------------------------------
 
 Run 47 is ``make signoff`` from a clean checkout of commit 6a583c3 into an
 empty build folder linked outside the checkout, with the locked limits beside
@@ -39,8 +204,8 @@ efc986f5...) and of run 45's metal revisions (base 0469e139..., ECO
 
 Release 2.1 is therefore not signed off, and release 2.0 stays the
 signed-off release. Commit 2e76c68 has since changed the metal revisions'
-layouts (runs 49 and 50 of the run record Metal revision), and no release run
-has been made of them. The open items of run 47 were those of
+layouts (runs 49 and 50 of the run record Metal revision), and run 51 above
+is the release run of those layouts. The open items of run 47 were those of
 ``signoff/pending`` at the time::
 
   fail setup/func/slow_1p08V_125C: -0.58786 ns (at least 0), u_core_reset.stage[1]$_DFF_P_/Q to
@@ -161,7 +326,10 @@ revision (``make metal-paths-base``, ``-eco``).
 Release 2.0's revisions gave the figures of run 39 again (setup +0.051 and
 +0.054 ns, hold +0.033 ns, 62.08 and 62.04 mW, 613 cells added and moved by
 the ECO). Their shift-mode setup reads +14.938 ns (base) and +15.357 ns
-(ECO) against run 39's +14.344 ns on the same DEF; the cause was not traced.
+(ECO) against run 39's +14.344 ns on the same DEF. Run 51 reads +14.344 ns
+on both revisions again. Run 47's build folder was removed to free the disk
+before its reports were read again, so the cause of its figures was not
+traced.
 
 Release 2.0 (run 39)
 --------------------
