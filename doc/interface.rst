@@ -13,11 +13,16 @@ Ports
 -----
 
 All ports are registered at the boundary. An output comes straight from a
-flip-flop, and an input goes straight into one, except that
-``coef_out_ready``, ``s_axi_bready`` and ``s_axi_rready`` also steer their own
-output registers. Every streaming port follows the usual valid/ready rule: a
-beat moves on a rising edge of ``clk`` at which both are high, and a source
-holds valid and data until its beat moves.
+flip-flop, and an input goes straight into one, except for five inputs that
+also steer logic. ``coef_out_ready``, ``s_axi_bready`` and ``s_axi_rready``
+steer their own output registers. ``err_valid``, ANDed with ``err_ready``,
+steers the error port's skid buffer and the next state of ``err_ready``.
+``coef_in_valid``, ANDed with ``coef_in_ready``, is added into the 11-bit beat
+counter, and the counter's carry decides the next state of ``coef_in_ready``.
+Its path is given in Join engine specification, section Port paths as built.
+Every streaming port follows the usual valid/ready rule: a beat moves on a
+rising edge of ``clk`` at which both are high, and a source holds valid and
+data until its beat moves.
 
 .. list-table:: Clocks, resets and test
    :header-rows: 1
@@ -121,7 +126,8 @@ holds valid and data until its beat moves.
    * - ``coef_in_ready``
      - out
      - 1
-     - High only while a load is in progress
+     - High from a LOAD until its 1,024th beat is taken, an ABORT or a
+       core reset, and low otherwise
    * - ``coef_in_data``
      - in
      - 256
@@ -243,9 +249,10 @@ reset, and ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
        are lost, STATUS and the core flags and counts are cleared, and the
        latched configuration is unlocked. Memory contents are kept but no
        longer valid (LOADED is 0).
-     - The register file keeps its registers and goes on answering. While the
-       core is in reset, STATUS.CORE_RESET reads 1 and a write to CONTROL is
-       answered with SLVERR and has no effect.
+     - The register file keeps its registers and goes on answering. A
+       CONTROL write taken from the 3rd edge after ``rst_n`` falls through
+       the 4th edge after it rises gets SLVERR and has no effect, and a read
+       taken in that window returns STATUS as 0x80 (CORE_RESET).
    * - ``s_axi_aresetn``
      - Every register returns to its reset value, the AXI-side flag
        CONFIG_LOCKED is cleared, and an outstanding response is lost.
@@ -255,11 +262,11 @@ reset, and ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
 After a reset ends, the first access is served normally. A register access
 presented in the first ``axi_clk`` cycle after ``s_axi_aresetn`` releases is
 taken with the usual handshake latency. An error beat presented in the first
-``clk`` cycle after the core releases is accepted when ``err_ready`` rises,
-two cycles after the release, and is discarded as out of phase unless an
-acquisition has been started. ``coef_in_ready`` stays low after a core reset
-until a LOAD is taken, so the first coefficient beat after a core reset is
-the first beat of the next load.
+``clk`` cycle after the core releases waits for ``err_ready``, which rises at
+the 5th edge after ``rst_n`` rises, so that beat moves at the 6th. It is
+discarded as out of phase unless an acquisition has been started.
+``coef_in_ready`` stays low after a core reset until a LOAD is taken, so the
+first coefficient beat after a core reset is the first beat of the next load.
 
 Operation
 ---------
@@ -288,10 +295,11 @@ block's copy. Otherwise LOAD the current inverse again.
 Commands
 ~~~~~~~~
 
-A command is written to CONTROL. A write that sets ABORT performs ABORT
-alone. Otherwise a write that sets more than one of LOAD, ACQUIRE and START
-does nothing and sets COMMAND_ERROR. Commands take effect in the order that
-their writes complete.
+A command is written to CONTROL. A write that sets ABORT performs ABORT alone.
+Otherwise a write that sets more than one of LOAD, ACQUIRE and START does
+nothing and sets COMMAND_ERROR. A write that sets none of them does nothing
+and sets no flag, whether bits 3:0 are 0 or ``s_axi_wstrb[0]`` is low.
+Commands take effect in the order that their writes complete.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +330,8 @@ their writes complete.
      - Not updating or unloading
      - A load in progress ends and LOADED stays 0. An acquisition in
        progress or complete ends, ACQUIRED is cleared and the configuration
-       is unlocked. A completed load is kept.
+       is unlocked. A completed load is kept. ABORT during the clear ends the
+       acquisition, and the clear runs to its end with ``err_ready`` low.
      - COMMAND_ERROR, nothing changes
 
 The configuration is legal when at least one slot is enabled, every enabled
@@ -343,7 +352,9 @@ until its write response, and after a core reset or an ABORT of a load
 discard the stream in progress and start again at beat 0 after the next
 LOAD. Likewise the precoder must restart its count of coefficient-out beats
 when the core is reset, because a reset during the unload ends it and the
-next unload starts again at beat 0.
+next unload starts again at beat 0. The beats of an unload that a core
+reset ends are not a whole inverse. The precoder must not use them, and the
+join is made again from a new LOAD.
 
 Every active line must have its own PILOT value. The block does not check
 this, and two active lines with one pilot corrupt the new column and row of
@@ -353,15 +364,18 @@ Error stream
 ~~~~~~~~~~~~
 
 ``err_ready`` is high whenever the core is out of reset, except while the
-correlation memories are being cleared and while the correlators are busy
-with earlier beats. Every beat that is accepted is either accumulated or
-discarded, and each discard is counted in DISCARD_COUNT and flagged in FLAGS.
-A beat is judged when it leaves the port's two-beat skid buffer, so a beat
-accepted in the last cycles before an ACQUIRE takes effect is judged under
-the new acquisition; send a stale beat at least four ``clk`` cycles before
-the ACQUIRE write if it must be discarded. A sample that has been judged but
-not yet accumulated when ABORT or ACQUIRE takes effect is dropped. The checks
-are made in this order, and the first that applies decides:
+correlation memories are being cleared and while the correlators are busy with
+earlier beats. During an acquisition an accumulated beat takes 5 ``clk``
+cycles at the port, or 13 for a beat of a joiner's line, and a discarded beat
+takes one. At four lanes, beats of neighbouring group pairs can overlap. Every
+beat that is accepted is either accumulated or discarded, and each discard is
+counted in DISCARD_COUNT and flagged in FLAGS. A beat is judged when it leaves
+the port's two-beat skid buffer, so a beat accepted in the last cycles before
+an ACQUIRE takes effect is judged under the new acquisition; send a stale beat
+at least four ``clk`` cycles before the ACQUIRE write is taken if it must be
+discarded. A sample that has been judged but not yet accumulated when ABORT or
+ACQUIRE takes effect is dropped. The checks are made in this order, and the
+first that applies decides:
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +503,8 @@ masks writes per byte, also for CONTROL and FLAGS.
      - [0] LOADING, [1] LOADED, [2] ACQUIRING (including the clear),
        [3] ACQUIRED, [4] UPDATING, [5] UNLOADING, [6] DONE,
        [7] CORE_RESET, [15:8] LINE_COMPLETE per line, [26:16] LOAD_COUNT
-       (beats taken by the current load, 0 to 1024), [27] LOCKED
+       (beats taken since the last LOAD, 0 to 1024, kept when the load
+       completes or is aborted), [27] LOCKED
    * - 0x00C
      - FLAGS
      - RW1C
@@ -576,8 +591,10 @@ handshake, as AXI requires.
 Reads and writes proceed independently. A read whose address is taken in the
 same ``axi_clk`` cycle as a write to the same register returns the value
 before the write; otherwise it returns the value after every write taken
-before it. A command takes effect in the core within four ``clk`` cycles
-after its write is taken, so STATUS read after ``s_axi_bvalid`` shows it.
+before it. A read returns the core's state in the ``clk`` cycle that ends at
+the edge at which its address is taken. A command takes effect in the core
+within four ``clk`` cycles after its write is taken, so STATUS read after
+``s_axi_bvalid`` shows it.
 
 Metal revision
 --------------

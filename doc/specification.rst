@@ -349,17 +349,15 @@ from an edge of one clock to the next edge of the other. A core reset alone
 leaves ``axi_clk`` running.
 
 Each reset goes only into the first flop of its own ``reset_synchronizer``.
-The synchronizer's flops have no reset, so the assertion of a reset is
-sampled on the domain's clock as well as its release. Each synchronizer has
-two outputs. The early output, taken after the second stage, forces the
-domain's handshake and crossing outputs inactive. The domain output follows
-one cycle of the other domain's clock later (two ``clk`` cycles for the core,
-one ``axi_clk`` cycle for the register file) and clears the rest of the
-domain. In the core the handshake ports are registered and fall one edge
-after the early output, and in the register file the early output clears
-them directly. Either way the handshakes at the ports drop one edge before
-the domain is cleared. An asynchronous assertion would change flops of one
-domain inside the setup window of the other, still running, domain, on a
+The synchronizer's flops have no reset, so the assertion of a reset is sampled
+on the domain's clock as well as its release. Each synchronizer has two
+outputs. The early output, taken after the second stage, forces the domain's
+handshake and crossing outputs inactive. The domain output follows two cycles
+of the domain's own clock later and clears the rest of the domain. Both
+domains work the same way. The early output clears the handshake flops at the
+next edge of the domain's clock, so the handshakes at the ports drop one edge
+before the domain is cleared. An asynchronous assertion would change flops of
+one domain inside the setup window of the other, still running, domain, on a
 path that no timing check sees. With both edges on a clock, every path from a
 cleared flop is an ordinary timed path, and a running neighbour sees the
 handshakes drop before the registers behind them change. The edge counts at
