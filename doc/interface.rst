@@ -252,7 +252,9 @@ reset, and ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
      - The register file keeps its registers and goes on answering. A
        CONTROL write taken from the 3rd edge after ``rst_n`` falls through
        the 4th edge after it rises gets SLVERR and has no effect, and a read
-       taken in that window returns STATUS as 0x80 (CORE_RESET).
+       taken in that window returns STATUS as 0x80 (CORE_RESET), the core's
+       bits of FLAGS as 0, and DISCARD_COUNT, SINGULAR_COUNT and
+       SATURATION_COUNT as 0.
    * - ``s_axi_aresetn``
      - Every register returns to its reset value, the AXI-side flag
        CONFIG_LOCKED is cleared, and an outstanding response is lost.
@@ -591,10 +593,11 @@ handshake, as AXI requires.
 Reads and writes proceed independently. A read whose address is taken in the
 same ``axi_clk`` cycle as a write to the same register returns the value
 before the write; otherwise it returns the value after every write taken
-before it. A read returns the core's state in the ``clk`` cycle that ends at
-the edge at which its address is taken. A command takes effect in the core
-within four ``clk`` cycles after its write is taken, so STATUS read after
-``s_axi_bvalid`` shows it.
+before it. Except in the window of a core reset given in section Resets, a
+read returns the core's state in the ``clk`` cycle that ends at the edge at
+which its address is taken. A command takes effect in the core within four
+``clk`` cycles after its write is taken, so STATUS read after ``s_axi_bvalid``
+shows it.
 
 Metal revision
 --------------
